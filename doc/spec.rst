@@ -1,0 +1,516 @@
+Bluffton-EOC specification
+==========================
+
+Bluffton-EOC is the digital tier of a two-tier pixel module. The front-end
+tier sends hit and trigger words on the west link. The chip keeps every hit in
+a latency buffer of its region until the trigger stream has passed it, copies
+the hits that a trigger selects into one SRAM FIFO per core column, and builds
+events that leave on the east link. Configuration and status go over SPI.
+
+The chip is built in IHP SG13G2 as one flat level named ``bluffton``. The top
+module ``bluffton_chip`` holds the 72-pad ring and the core ``bluffton_core``.
+The requirements are in "Bluffton-EOC requirements" and the units, memories,
+clocks and floorplan are fixed by "Bluffton-EOC architecture". Ports and
+registers are tabulated in the interface description (``interface.rst``), and
+the review findings are in ``design_review.rst``.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``west_rx``
+     - west_clk
+     - Captures the west pads, assembles 32-bit words, writes them with a cut bit into ``west_fifo``
+   * - ``west_fifo``
+     - west_clk, core_clk
+     - Eight words of 33 bits, Gray pointers
+   * - ``word_decode``
+     - core_clk
+     - Reads one word a cycle, splits hits and triggers, keeps the crossing counter, counts bad words
+   * - ``hit_bcast``
+     - core_clk
+     - Two register stages from the centre to the eight columns
+   * - ``trig_queue``
+     - core_clk
+     - 16 outstanding triggers, running trigger number, stale marking
+   * - ``trig_bcast``
+     - core_clk
+     - Two register stages carrying the current trigger and the crossing counter to the columns
+   * - ``column`` (8)
+     - core_clk
+     - Four ``region`` units, the token and the end-marker writer
+   * - ``region`` (32)
+     - core_clk
+     - ``LB_DEPTH`` buffer entries in flops, tag compare and expiry
+   * - ``column_fifo`` (8)
+     - core_clk
+     - 512-word FIFO on ``sram_512x32``, write priority, two-word head
+   * - ``builder``
+     - core_clk
+     - Header, hits in column order, trailer
+   * - ``east_tx``
+     - east_clk_div, east_clk_data
+     - Four bytes a word with a frame strobe and a forwarded clock
+   * - ``spi_slave``
+     - spi_sclk
+     - SPI mode 0 shift logic with held command and data
+   * - ``csr``
+     - core_clk
+     - Registers and counters
+   * - ``mbist``
+     - core_clk
+     - March C- over the eight SRAMs through their BIST ports
+   * - ``test_ctrl``
+     - none
+     - Test pin decode and the scan-out multiplexers
+   * - ``clock_reset``
+     - all
+     - Group clock muxes, stagger and east dividers, reset generation
+
+A hit word decoded in cycle *t* is written into its region at the end of cycle
+*t+2* and can match from cycle *t+3*. A trigger word decoded in cycle *t* enters
+the queue at *t+1*. With an empty queue it is broadcast from *t+1*, reaches the
+column copy registers at *t+4* and is compared from then on. Because both
+broadcasts have the same depth, every hit ahead of a trigger in the stream is
+stored before that trigger is compared.
+
+Word formats
+------------
+
+All words are 32 bits and are sent most significant byte first.
+
+West link words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - [31:30]
+     - Fields
+   * - Hit
+     - ``01``
+     - [29:27] column, [26:25] region, [24] zero, [23:16] tag, [15:0] four 4-bit ToT
+   * - Trigger
+     - ``10``
+     - [23:16] tag, other bits ignored
+   * - Idle
+     - ``00``
+     - ignored and not counted
+   * - Malformed
+     - ``11``, or a hit with bit 24 set
+     - dropped and counted in ``MALFORMED_COUNT``
+
+Column FIFO words, written by the token:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Fields
+   * - Hit
+     - [31] 0, [30:29] region, [28:24] trigger number [4:0], [23:16] tag, [15:0] ToT
+   * - End marker
+     - [31] 1, [30] truncated, [29:24] zero, [23:16] trigger number, [15:8] tag, [7:0] refused hits (saturating at 255)
+
+East link words, written by the builder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Fields
+   * - Header
+     - [31:30] ``10``, [29:16] zero, [15:8] tag, [7:5] zero, [4:0] trigger number [4:0]
+   * - Hit
+     - [31:30] ``01``, [29:27] column, [26:25] region, [24] zero, [23:16] tag, [15:0] ToT (the west hit format)
+   * - Trailer
+     - [31:30] ``11``, [29:24] zero, [23:16] trigger number, [15:8] truncation flags of columns 7 to 0, [7:0] hit count (saturating at 255)
+
+The header carries only five bits of the trigger number because it is formed
+from the first FIFO word of the event, and a FIFO hit word has room for five.
+The trailer carries the full number.
+
+West link
+---------
+
+``west_rx`` samples ``west_data`` and ``west_frame`` on the rising edge of
+``west_clk`` in registers at the pads. A byte with ``west_frame`` high is byte 3
+(bits 31:24) of a new word, and the next three bytes complete it. After the
+fourth byte ``west_rx`` is idle and ignores bytes until the next frame strobe.
+A frame strobe that comes before a word is complete ends that word early. The
+partial word is written with its missing low bytes as zero and the cut bit
+set, and the strobe's byte starts the next word. ``word_decode`` drops cut words
+and counts them in ``CUT_COUNT``.
+
+At full rate the link carries one word every four ``west_clk`` cycles (40 ns),
+which is 4.72 core cycles. ``word_decode`` reads one word in every core cycle in
+which ``west_fifo`` is not empty and never stalls, so the FIFO holds at most
+two or three words in operation. A word that finds the FIFO full is dropped.
+This can only happen while ``core_clk`` is stopped or runs below a quarter of
+its rate.
+
+Crossing counter and expiry
+---------------------------
+
+Tags are compared as signed 8-bit distances, ``d(a, b) = (a - b)`` read as a
+signed byte. A distance is only meaningful within 127 crossings.
+
+``word_decode`` keeps the crossing counter ``now``, an 8-bit tag that never
+moves by more than one crossing in a cycle:
+
+* ``newest_hit`` is the tag of the newest hit decoded, updated when
+  ``d(tag, newest_hit) > 0``.
+* When ``d(newest_hit, now) > 0``, ``now`` steps up by one every cycle until it
+  has caught up.
+* When no hit has been decoded for 64 cycles, ``now`` also runs freely: a 16-bit
+  phase accumulator adds ``CROSSING_STEP`` every cycle and each carry steps
+  ``now`` up by one. The default 22216 is 65536 times 40 MHz over 118 MHz. A
+  step of zero turns the free run off.
+* ``now`` never steps down, and at most one step is taken in a cycle.
+
+Because ``now`` passes through every value, each region sees each distance in
+turn and an entry is always dropped at exactly 121 crossings, however the hit
+tags are spaced. The free run covers long gaps with no hits at all.
+
+An entry with tag *t* is dropped in a cycle when either rule holds:
+
+* window rule: a trigger has been broadcast since the event-path reset, and
+  ``d(current_tag, t) > WINDOW``, where ``current_tag`` is the tag of the last
+  trigger broadcast to the column;
+* age rule: ``d(now, t) > 120``, except while the column serves a trigger whose
+  tag equals *t*.
+
+Trigger tags must arrive in crossing order, and the trigger latency (``now``
+minus the trigger tag when the trigger is decoded) plus ``WINDOW`` must not
+exceed 120 crossings, which is 3.0 us at a 40 MHz crossing rate. A trigger
+that waits in the queue while ``now`` moves more than 120 crossings past its
+tag is marked stale, because the age rule has dropped its hits. A stale
+trigger still produces an event. Every column matches nothing for it and
+writes its end marker with the truncation flag set.
+
+Latency buffer
+--------------
+
+Each region has ``LB_DEPTH`` entries (4 in this design) of a valid bit, the tag
+and the ToT. A hit addressed to the region is written into its lowest free
+entry, judged by the valid bits at the start of the cycle. If no entry is free
+the hit is dropped and counted in ``HIT_LOST_COUNT``, even when an entry is
+freed in the same cycle. Every entry has its own clock gate, which opens only
+in the cycle in which the entry is written.
+
+Trigger queue and broadcast
+---------------------------
+
+Every trigger word decoded gets the next trigger number (8 bits, 0 after the
+event-path reset). If fewer than 16 triggers are outstanding the trigger enters
+``trig_queue`` with its number and tag, and ``TRIGGER_COUNT`` counts it. If 16
+are outstanding it is dropped, ``TRIGGER_DROP_COUNT`` counts it, and its number
+is used up, so the receiver sees a gap in the numbers.
+
+The head of the queue is the current trigger. It goes to the columns through
+``trig_bcast`` with its number, tag, stale bit and ``now``. Each column
+compares the number with that of the last end marker it wrote and serves a
+trigger whose number is new. The head leaves the queue when all eight columns
+report an end marker with its number, and only then is the next one
+broadcast. Each queue entry is marked stale, and stays stale, once
+``d(now, tag) > 120``.
+
+Column and token
+----------------
+
+A column starts a trigger when at least two words of its FIFO are free. In
+every cycle of service the regions compare all entries with the trigger tag,
+the token grants the lowest-numbered region that has a match, and that region
+frees its lowest matching entry. The granted hit is in the SRAM write register
+at the end of the same cycle, so compare, grant and write take one core cycle.
+The token so moves one hit per cycle. When no region matches, the column writes
+its end marker and reports the trigger number as done.
+
+A hit is refused when fewer than two FIFO words would be free after it, so the
+end marker of the trigger in service always fits. A refused hit is freed from
+its region all the same, counted in the end marker and in
+``HIT_REFUSED_COUNT``, and sets the end marker's truncation flag. The column
+then holds the next trigger until two words are free again.
+
+A hit that arrives with the trigger's tag while the column serves the trigger
+can join the event or wait for a later trigger, depending on where the token
+is. The order is free and the bench accepts either.
+
+Column FIFO
+-----------
+
+``column_fifo`` keeps 512 words in one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` behind
+``sram_512x32``. Its fill count includes the word in the write register, so a
+FIFO is empty only when nothing of an event is on its way to it. A pending
+write always has the port. When no write is pending and the two-word head has
+room, the FIFO reads the next word. ``A_DOUT`` goes straight into a capture
+register at the macro's pin edge, with no logic in between, because the read
+access takes 6.4 to 6.6 ns of the 8.474 ns period at the slow corner.
+
+Builder and event format
+------------------------
+
+The builder takes events in trigger order. An event is a header, the hits of
+columns 0 to 7 in FIFO order and a trailer. The builder forms the header from
+the first FIFO word of the event in column 0. When it is idle, every FIFO is
+empty and the queue holds a trigger, it forms the header directly from the
+head of the queue, which is the path that sets the trigger latency. It then
+pops each column up to and including its end marker and writes the trailer
+with the column truncation flags and the hit count.
+
+The builder hands words to ``east_tx`` through a one-word register and does not
+stall the columns. Events wait in the column FIFOs while the east link is busy.
+
+East link and busy
+------------------
+
+``east_tx`` sends each word as four bytes, most significant first, one byte per
+``east_clk`` period (16.948 ns), with ``east_frame`` high during the first byte.
+With no word to send, ``east_data`` and ``east_frame`` are low. Data and frame
+are launched by ``east_clk_data`` a quarter period after the rising edge of
+the forwarded ``east_clk``, and the receiver samples them on the next rising
+edge of ``east_clk``. That leaves 5.2 ns of setup against the 7.5 ns output
+delay and 4.2 ns of hold.
+
+``east_busy`` is asynchronous and passes a two-flop synchronizer on
+``core_clk``. ``east_tx`` starts a word only while the synchronized busy is low
+and always completes a word it has started. After ``east_busy`` rises at its
+pad, at most seven more bytes leave: the rest of the word in progress and one
+more word that started before the synchronizer showed busy.
+
+Trigger latency
+---------------
+
+The requirement is at most 14 core cycles (118.6 ns) from the last byte of a
+trigger word at the west pads to the first header byte at the east pads, with
+empty queues and an idle east link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - Last byte to a complete word in ``west_fifo`` (2 west cycles)
+     - 2.4
+   * - Gray pointer synchronizer and FIFO read
+     - 3
+   * - Decode and queue entry
+     - 2
+   * - Header formed and carried to ``east_tx``
+     - 2
+   * - Wait for the east phase, quarter-phase output register and output pad
+     - 2.5
+   * - Total, leaving 2.1 cycles of margin
+     - 11.9
+
+SPI
+---
+
+SPI is mode 0 with MSB first and 16-bit registers. A transfer starts with a
+command byte, bit 7 set for a read and bits 6:0 the address. A write follows
+with 16 data bits and is 24 clocks long. A read has one turnaround bit and then
+16 data bits, 25 clocks in all. ``spi_mosi`` is sampled on the rising edge of
+``spi_sclk``. ``spi_miso`` changes on the rising edge that samples the master's
+previous bit, so the master samples each read bit one full period after it was
+launched, which leaves 55 ns against the 45 ns budget. ``spi_miso`` is low from
+the fall of ``spi_cs_n`` until the first data bit, and low while ``spi_cs_n``
+is high.
+
+The SPI shift logic is reset while ``rst_n`` is low or ``spi_cs_n`` is high, so
+it leaves reset when ``spi_cs_n`` falls, at least half an SPI period before the
+first rising edge. The command and write data are held in registers that only
+the chip reset clears. A finished write or a read address is passed to the core
+by a toggle with held data, synchronized on ``core_clk``. The core answers a
+read within 6 core cycles (51 ns), and the SPI side takes the held read data at
+the ninth rising edge, 100 ns after the address is complete. A write takes
+effect about 4 core cycles after its 24th rising edge. A transfer cut short by
+``spi_cs_n`` is discarded. ``spi_cs_n`` must stay high for at least one SPI
+period between transfers. ``spi_sclk`` runs at 10 MHz at most.
+
+Registers
+---------
+
+The register map is in the interface description. Counters are 16 bits,
+saturate at 0xFFFF and are cleared by any write to their address or by the
+event-path reset. A write and an increment in the same cycle leave the counter
+at zero. A write to ``WINDOW`` or ``CROSSING_STEP`` takes effect in the next core
+cycle, and hits or triggers already in the broadcast stages may be judged with
+either value.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+   * - ``core_clk``
+     - pad
+     - 8.474 ns in func and bist, 25 ns in shift and capture
+   * - ``west_clk``
+     - pad, forwarded with the west data
+     - 10 ns
+   * - ``spi_sclk``
+     - pad, only during transfers
+     - 100 ns or longer
+   * - ``east_clk_div``
+     - ``core_clk`` divided by two on its rising edge
+     - 16.948 ns
+   * - ``east_clk_data``
+     - ``east_clk_div`` sampled on the falling edge of ``core_clk``
+     - 16.948 ns
+   * - ``east_clk``
+     - ``east_clk_div`` forwarded to its pad
+     - 16.948 ns
+   * - ``shift_clk0`` to ``shift_clk3``
+     - clock gates on ``core_clk`` (groups 0 and 2) and its inverse (1 and 3)
+     - 50 ns, 12.5 ns pulses at 0, 12.5, 25 and 37.5 ns
+
+The clock hub at the core centre holds four group muxes. Group *g* drives
+quadrant tree *g*. In func, bist and capture every group takes ``core_clk``. In
+shift group *g* takes ``shift_clk<g>``. ``west_clk``, ``spi_sclk`` and the two
+east clocks each pass a test mux that selects a group clock in test mode.
+Columns 2g and 2g+1, their FIFOs and SRAMs are on group *g*. Other core logic
+is assigned to groups by location in the flow.
+
+Crossings are the west FIFO (Gray pointers and held words), SPI to core and
+back (toggle handshake with held data), ``east_busy``, ``test_bist_en``, the
+spare pads and the raw ``rst_n`` (synchronizers), and the link reset into the
+west domain (reset synchronizer). ``east_clk_div`` and ``east_clk_data`` are
+derived from ``core_clk`` and their paths are timed.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Clears
+     - Minimum length
+   * - chip
+     - pad ``rst_n`` low, asserted asynchronously, released through a synchronizer on ``core_clk`` and one on ``west_clk``
+     - everything
+     - 100 ns with ``core_clk`` and ``west_clk`` running
+   * - link
+     - ``CONTROL.LINK_RESET``, or the event-path reset
+     - ``west_rx`` and both sides of ``west_fifo``
+     - 4 ``west_clk`` cycles, which any SPI write sequence exceeds
+   * - event path
+     - ``CONTROL.EVENT_RESET``, or ``test_bist_en`` high (synchronized)
+     - the event path and its counters, not the configuration
+     - 4 core cycles, which any SPI write sequence exceeds
+   * - SPI
+     - ``rst_n`` low or ``spi_cs_n`` high, asynchronous
+     - the SPI shift logic
+     - half an SPI period before the first rising edge
+
+The link reset always follows the event-path reset, so no word is taken in
+while the logic behind ``west_fifo`` is in reset. On release, the core side of
+the FIFO leaves reset first, then ``west_rx`` two ``west_clk`` cycles later,
+and ``west_rx`` discards bytes until the next frame strobe.
+
+While a reset is asserted the ports behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - In chip reset
+     - In event-path reset
+     - In link reset
+   * - ``west_*``
+     - ignored
+     - ignored (link reset follows)
+     - ignored
+   * - ``east_data``, ``east_frame``
+     - low
+     - low
+     - unchanged
+   * - ``east_clk``
+     - low
+     - toggling
+     - toggling
+   * - ``spi_miso``
+     - low
+     - SPI works, counters read zero
+     - SPI works
+   * - ``test_bist_done``, ``test_bist_fail``
+     - low
+     - unchanged
+     - unchanged
+
+In test mode every flop's reset comes straight from ``rst_n``, and ``spi_cs_n``
+and the register resets are blocked.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``test_mode``
+     - ``test_scan_en``
+     - ``test_bist_en``
+   * - func
+     - 118 MHz
+     - 0
+     - 0
+     - 0
+   * - bist
+     - 118 MHz
+     - 0
+     - 0
+     - 1
+   * - shift
+     - 40 MHz
+     - 1
+     - 1
+     - 0
+   * - capture
+     - 40 MHz
+     - 1
+     - 0
+     - 0
+
+Every flop is a scan flop except the stagger divider, the east dividers and the
+reset and signal synchronizers. Chain *k* (0 to 7) has its scan input on
+``west_data[k]`` and its scan output on ``east_data[k]`` and belongs to group
+*k*/2. In test mode ``east_data[k]`` shows the end of chain *k*.
+
+The stagger divider is a single flop on ``core_clk`` held in reset while
+``test_scan_en`` is low. Groups 0 and 3 are enabled while it is low and groups
+1 and 2 while it is high, so one shift cycle is two ``core_clk`` periods with
+group pulses at 0, 12.5, 25 and 37.5 ns, and group 0 always shifts first.
+
+Tester protocol:
+
+* ``test_mode`` is set with ``rst_n`` low and stays set for the whole test.
+* ``core_clk`` is stopped low for at least 25 ns on each side of every change
+  of ``test_scan_en``.
+* Load and unload: ``test_scan_en`` high, two ``core_clk`` periods of 25 ns per
+  shift cycle. Scan inputs change 45 ns into a shift cycle and scan outputs are
+  read at the same time.
+* Capture: ``test_scan_en`` low, then one or more ``core_clk`` pulses.
+
+Memory BIST
+-----------
+
+When the synchronized ``test_bist_en`` rises, ``mbist`` clears its results and
+runs March C- once over all eight SRAMs in parallel, with solid backgrounds of
+zeros and ones: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
+up (r0). That is 10 operations a word, 5,120 cycles plus a few cycles of set-up.
+``A_BIST_EN`` changes only with an idle cycle on each side. At the end
+``test_bist_done`` rises, ``test_bist_fail`` shows whether any SRAM failed, and
+``BIST_FAIL`` keeps a bit per SRAM. The results hold until the next run or the
+chip reset. The event path is held in reset while ``test_bist_en`` is high.

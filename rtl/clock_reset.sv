@@ -1,0 +1,27 @@
+module clock_reset (
+  input  logic       core_clk,
+  input  logic       west_clk_pad,
+  input  logic       spi_sclk_pad,
+  input  logic       rst_n,
+  input  logic       spi_cs_n,
+  input  logic       scan_mode,
+  input  logic       shift_mode,
+  input  logic       test_bist_en,
+  input  logic       link_reset,
+  input  logic       event_reset,
+  output logic [3:0] clk_group,
+  output logic       west_clk,
+  output logic       spi_sclk,
+  output logic       east_clk_div,
+  output logic       east_clk_data,
+  output logic       core_rst_n,
+  output logic       event_rst_n,
+  output logic       link_core_rst_n,
+  output logic       west_rst_n,
+  output logic       spi_shift_rst_n,
+  output logic       spi_hold_rst_n,
+  output logic       bist_request,
+  output logic       event_path_in_reset,
+  output logic       link_in_reset
+);
+endmodule

@@ -1,0 +1,120 @@
+# Bluffton-EOC: the specification's limits for the level bluffton.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size is about 31,000 cells; the ceiling is twice that.
+cells = 62000
+
+[limits]
+# 2% per rail at 1.25 times the workload's power is 1.6% at that power.
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[decks]
+density = true
+
+# Clocks. The first entry that matches a clock and mode binds.
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "bist"]
+period_ns = 8.474
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift", "capture"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "shift_clk*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "east_clk*"
+modes = ["func", "bist"]
+period_ns = 16.948
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "west_clk"
+modes = ["func", "bist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "spi_sclk"
+modes = ["func", "bist"]
+period_ns = 100.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.25]
+
+# Port budgets, at the pins.
+[[timing.port]]
+name = "west_data*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.5]
+against = "pin"
+
+[[timing.port]]
+name = "west_frame"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.5]
+against = "pin"
+
+[[timing.port]]
+name = "east_data*"
+modes = ["func", "bist"]
+output_ns = [0.0, 7.5]
+against = "pin"
+
+[[timing.port]]
+name = "east_frame"
+modes = ["func", "bist"]
+output_ns = [0.0, 7.5]
+against = "pin"
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["func", "bist"]
+input_ns = [0.0, 45.0]
+against = "pin"
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 45.0]
+against = "pin"
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func", "bist"]
+output_ns = [0.0, 45.0]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# Sustained workload: full west rate, 1 MHz triggers, rated occupancy.
+[[goal]]
+figure = "bench_words_per_kcycle"
+min = 211.0
+
+[[goal]]
+figure = "bench_hits_lost"
+max = 0
+
+# Last byte of a trigger word at the west pads to the first header byte at the east pads.
+[[goal]]
+figure = "bench_trigger_latency_cycles"
+max = 14
