@@ -238,7 +238,7 @@ Where requests meet
    * - The trigger at the head has waited more than 120 crossings
      - It is stale; its event is empty and every column flags it truncated
    * - ``east_busy`` rises in the middle of a word
-     - The word completes, and at most one more word may start; at most seven bytes leave after the rise
+     - The word completes, and at most one more word may start; at most five bytes leave after the rise
    * - A register write and the core's use of ``WINDOW`` or ``CROSSING_STEP``
      - The new value applies from the next cycle; words in the broadcast stages may see either value
    * - A counter write and an increment in one cycle

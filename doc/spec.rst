@@ -164,14 +164,20 @@ signed byte. A distance is only meaningful within 127 crossings.
 moves by more than one crossing in a cycle:
 
 * ``newest_hit`` is the tag of the newest hit decoded, updated when
-  ``d(tag, newest_hit) > 0``.
+  ``d(tag, newest_hit) > 0``. The first hit after the event-path reset loads
+  both ``newest_hit`` and ``now``.
 * When ``d(newest_hit, now) > 0``, ``now`` steps up by one every cycle until it
   has caught up.
 * When no hit has been decoded for 64 cycles, ``now`` also runs freely: a 16-bit
   phase accumulator adds ``CROSSING_STEP`` every cycle and each carry steps
   ``now`` up by one. The default 22216 is 65536 times 40 MHz over 118 MHz. A
   step of zero turns the free run off.
-* ``now`` never steps down, and at most one step is taken in a cycle.
+* A free-run step that finds ``now`` equal to ``newest_hit`` moves
+  ``newest_hit`` along with it. Otherwise, after 128 crossings of free run, the
+  old ``newest_hit`` would read as ahead of ``now`` and pull it forward by
+  128 crossings.
+* ``now`` never steps down, and at most one step is taken in a cycle. It
+  reacts to a hit one cycle after the hit is decoded.
 
 Because ``now`` passes through every value, each region sees each distance in
 turn and an entry is always dropped at exactly 121 crossings, however the hit
@@ -214,8 +220,8 @@ is used up, so the receiver sees a gap in the numbers.
 
 The head of the queue is the current trigger. It goes to the columns through
 ``trig_bcast`` with its number, tag, stale bit and ``now``. Each column
-compares the number with that of the last end marker it wrote and serves a
-trigger whose number is new. The head leaves the queue when all eight columns
+compares the number with that of the last end marker it wrote, which reads
+255 after the event-path reset, and serves a trigger whose number is new. The head leaves the queue when all eight columns
 report an end marker with its number, and only then is the next one
 broadcast. Each queue entry is marked stale, and stays stale, once
 ``d(now, tag) > 120``.
@@ -280,8 +286,9 @@ delay and 4.2 ns of hold.
 ``east_busy`` is asynchronous and passes a two-flop synchronizer on
 ``core_clk``. ``east_tx`` starts a word only while the synchronized busy is low
 and always completes a word it has started. After ``east_busy`` rises at its
-pad, at most seven more bytes leave: the rest of the word in progress and one
-more word that started before the synchronizer showed busy.
+pad, at most five more bytes leave: the last byte of the word in progress and
+one whole word that started before the synchronized busy was seen. A word with
+two or more bytes still to go ends too late for another to start.
 
 Trigger latency
 ---------------
@@ -514,3 +521,61 @@ up (r0). That is 10 operations a word, 5,120 cycles plus a few cycles of set-up.
 ``test_bist_done`` rises, ``test_bist_fail`` shows whether any SRAM failed, and
 ``BIST_FAIL`` keeps a bit per SRAM. The results hold until the next run or the
 chip reset. The event path is held in reset while ``test_bist_en`` is high.
+
+Floorplan
+---------
+
+The die is square with 18 pads of 80 um on each edge. The pad ring takes
+320 um on each side (seal ring offset 70 um, bond pad 70 um, pad 180 um), and
+18 pads need at least 18 x 80 = 1,440 um of edge, which the ring has room for.
+
+The core is sized for 53% utilization at the first floorplan. About 640,000 um2
+of standard cells and 8 x 79,720 = 637,760 um2 of SRAM need
+(640,000 + 637,760) / 0.53 = 2.41 mm2, a core about 1,550 um square, so the
+die is about 2,250 um square.
+
+The SRAMs stand in two stacks flush with the west and east core edges. Each
+stack is two pairs, and in a pair the lower macro is mirrored (MX) and the upper
+one is not (R0), so both pin edges face a 120 um channel that holds the write
+register, the head registers and the BIST compare of those two columns. A pair
+is 2 x 191.34 + 120 = 503 um tall, so the two pairs take 1,005 um and the gap
+between them is the core height less 1,005 um, about 545 um. The gap faces the
+signal pads. It holds ``west_rx`` on the west side and ``east_tx`` on the east
+side, so the trigger path runs across the middle of the die and crosses no
+macro. Because the gap is the free dimension, the core must stay at least
+1,250 um tall to hold those units.
+
+Columns 0 and 1 are the north-west pair, 2 and 3 the south-west, 4 and 5 the
+north-east and 6 and 7 the south-east. The 716 um strip between the stacks
+holds the regions and tokens of each column next to its channel mouth,
+``hit_bcast``, ``trig_bcast``, ``trig_queue``, ``builder`` and the clock hub at the
+centre, and ``spi_slave``, ``csr`` and ``test_ctrl`` under the north pads.
+
+Signals route on Metal1 to Metal5, and over an SRAM only Metal5 is free. The
+power grid is a core ring on TopMetal1 and TopMetal2 tied to the five core
+supply pad pairs, TopMetal1 and TopMetal2 straps over the core, Metal5 straps
+across each SRAM's Metal4 supply pins and Metal1 rails.
+
+Budgets
+-------
+
+SRAM read path. The access time at the slow corner is 6.4 to 6.6 ns of the
+8.474 ns period. Taking 6.6 ns, 5% OCV on it (0.33 ns), 0.25 ns of
+uncertainty and 0.1 ns of setup leaves about 1.2 ns for skew and wire, so
+``A_DOUT`` goes straight into a register at the pin edge.
+
+Region path. The compare of the column copy of the trigger tag with every
+entry, the four-way token grant and the write register fit in one cycle
+because the copy register sits beside the regions and the write register
+beside the channel mouth.
+
+Trigger latency. The latency table above adds up to 11.9 core cycles. The
+measured figure comes from ``test=latency`` of the testbench, which counts from
+the ``west_clk`` edge that samples the last trigger byte to the ``east_clk``
+edge at which the first header byte is valid.
+
+Static IR drop. The requirement is 2% per rail at 1.25 times the heaviest
+load's power, which is 1.6% (19 mV at 1.2 V) at the workload's power. BIST on
+all eight SRAMs draws about 37 mW in the SRAMs alone, more than func, so the
+grid is sized for the heaviest of func, shift and bist. At about 45 mW the core
+draws 38 mA, or 7.5 mA for each of the five VDD pads.
