@@ -1,3 +1,7 @@
+// One core column: four regions, the token and the column FIFO. A trigger
+// whose number differs from that of the last end marker is served while two
+// FIFO words are free. Each cycle of service the lowest region with a match is
+// granted and its hit is written, or the end marker when no region matches.
 module column #(
   parameter int LB_DEPTH = 4
 ) (
@@ -29,4 +33,176 @@ module column #(
   input  logic [31:0] bist_write_data,
   output logic [31:0] sram_read_data
 );
+
+  import bluffton_pkg::*;
+
+  logic [7:0]                copy_number;
+  logic [7:0]                copy_tag;
+  logic                      copy_stale;
+  logic [7:0]                copy_now_tag;
+  logic                      copy_new;
+  logic                      trigger_seen;
+  logic                      end_write;
+  logic                      truncated;
+  logic [7:0]                refused_count;
+  logic [9:0]                free_words;
+  logic                      write_valid;
+  logic [31:0]               write_word;
+  logic [REGIONS-1:0]        region_match;
+  logic [REGIONS-1:0][7:0]   region_match_tag;
+  logic [REGIONS-1:0][15:0]  region_match_tot;
+  logic [REGIONS-1:0]        region_grant;
+  logic [REGIONS-1:0]        region_hit_lost;
+
+  // Local copy of the broadcast trigger
+  // copy_new means copy_number differs from done_number. It is kept as a flop,
+  // computed from next-cycle values, to keep the number compare out of the
+  // token path.
+  logic number_differs_done;
+  logic number_differs_copy;
+
+  assign number_differs_done = trigger_number != done_number;
+  assign number_differs_copy = trigger_number != copy_number;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_number <= '0;
+      copy_tag <= '0;
+      copy_stale <= 1'b0;
+      copy_now_tag <= '0;
+      copy_new <= 1'b0;
+      trigger_seen <= 1'b0;
+    end else begin
+      if (trigger_valid) begin
+        copy_number <= trigger_number;
+        copy_tag <= trigger_tag;
+        copy_stale <= trigger_stale;
+        trigger_seen <= 1'b1;
+      end
+      copy_now_tag <= now_tag;
+      copy_new <= trigger_valid && (end_write ? number_differs_copy : number_differs_done);
+    end
+  end
+
+  // Regions
+  logic service;
+  logic serving;
+
+  // Once started, a trigger keeps two words free to its end marker, because a
+  // hit is taken only with three free, so free_words needs no start flag.
+  assign service = copy_new && (free_words >= 10'd2);
+  assign serving = service && !copy_stale;
+
+  for (genvar index = 0; index < REGIONS; index++) begin : g_region
+    region #(
+      .LB_DEPTH(LB_DEPTH)
+    ) u_region (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(test_enable),
+      .hit_write(hit_valid && (hit_region == 2'(index))),
+      .hit_tag(hit_tag),
+      .hit_tot(hit_tot),
+      .trigger_seen(trigger_seen),
+      .current_tag(copy_tag),
+      .serving(serving),
+      .window(window),
+      .now_tag(copy_now_tag),
+      .match(region_match[index]),
+      .match_tag(region_match_tag[index]),
+      .match_tot(region_match_tot[index]),
+      .grant(region_grant[index]),
+      .hit_lost(region_hit_lost[index])
+    );
+  end
+
+  // Token
+  logic        any_match;
+  logic        hit_room;
+  logic        hit_accept;
+  logic        hit_refuse;
+  logic [1:0]  granted_region;
+  logic [7:0]  granted_tag;
+  logic [15:0] granted_tot;
+  logic        match_found;
+
+  always_comb begin
+    match_found = 1'b0;
+    granted_region = '0;
+    granted_tag = '0;
+    granted_tot = '0;
+    for (int index = 0; index < REGIONS; index++) begin
+      region_grant[index] = region_match[index] && !match_found;
+      match_found = match_found || region_match[index];
+      granted_region = granted_region | ({2{region_grant[index]}} & 2'(index));
+      granted_tag = granted_tag | ({8{region_grant[index]}} & region_match_tag[index]);
+      granted_tot = granted_tot | ({16{region_grant[index]}} & region_match_tot[index]);
+    end
+  end
+
+  assign any_match = |region_match;
+  assign hit_room = free_words >= 10'd3;
+  assign hit_accept = any_match && hit_room;
+  assign hit_refuse = any_match && !hit_room;
+  assign end_write = service && !any_match;
+  assign write_valid = hit_accept || end_write;
+
+  logic [31:0] hit_word;
+  logic [31:0] end_word;
+
+  assign hit_word = {1'b0, granted_region, copy_number[4:0], granted_tag, granted_tot};
+  assign end_word = {1'b1, truncated || copy_stale, 6'b0, copy_number, copy_tag, refused_count};
+  assign write_word = any_match ? hit_word : end_word;
+
+  // End marker state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_number <= 8'hFF;
+      truncated <= 1'b0;
+      refused_count <= '0;
+    end else begin
+      if (end_write) begin
+        done_number <= copy_number;
+        truncated <= 1'b0;
+        refused_count <= '0;
+      end else if (hit_refuse) begin
+        truncated <= 1'b1;
+        if (refused_count != 8'hFF) begin
+          refused_count <= refused_count + 8'd1;
+        end
+      end
+    end
+  end
+
+  // Counter pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_hit_lost <= 1'b0;
+      count_hit_refused <= 1'b0;
+    end else begin
+      count_hit_lost <= |region_hit_lost;
+      count_hit_refused <= hit_refuse;
+    end
+  end
+
+  // Column FIFO
+  column_fifo u_column_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .write_valid(write_valid),
+    .write_word(write_word),
+    .free_words(free_words),
+    .empty(fifo_empty),
+    .head_valid(head_valid),
+    .head_word(head_word),
+    .pop(pop),
+    .bist_enable(bist_enable),
+    .bist_memory_enable(bist_memory_enable),
+    .bist_write_enable(bist_write_enable),
+    .bist_read_enable(bist_read_enable),
+    .bist_address(bist_address),
+    .bist_write_data(bist_write_data),
+    .sram_read_data(sram_read_data)
+  );
+
 endmodule
