@@ -219,11 +219,13 @@ are outstanding it is dropped, ``TRIGGER_DROP_COUNT`` counts it, and its number
 is used up, so the receiver sees a gap in the numbers.
 
 The head of the queue is the current trigger. It goes to the columns through
-``trig_bcast`` with its number, tag, stale bit and ``now``. Each column
-compares the number with that of the last end marker it wrote, which reads
-255 after the event-path reset, and serves a trigger whose number is new. The head leaves the queue when all eight columns
-report an end marker with its number, and only then is the next one
-broadcast. Each queue entry is marked stale, and stays stale, once
+``trig_bcast`` with its number, tag, stale bit, ``now`` and a serve phase, a
+bit that flips every time a head leaves the queue. Each column compares the
+phase with that of the last end marker it wrote and serves a trigger whose
+phase is new. The head leaves the queue when all eight columns report its
+phase as done, and only then is the next one broadcast. The phase is compared
+rather than the number because two consecutive queue entries carry the same
+number when exactly 255 triggers were dropped between them. Each queue entry is marked stale, and stays stale, once
 ``d(now, tag) > 120``.
 
 Column and token

@@ -179,11 +179,12 @@ module bluffton_core #(
   );
 
   // Trigger queue and broadcast
-  logic [COLUMNS-1:0][7:0] column_done_number;
+  logic [COLUMNS-1:0]      column_done_phase;
   logic                    queue_valid;
   logic [7:0]              queue_number;
   logic [7:0]              queue_tag;
   logic                    queue_stale;
+  logic                    queue_phase;
   logic [4:0]              outstanding;
   logic [7:0]              next_number;
   logic                    count_trigger;
@@ -195,11 +196,12 @@ module bluffton_core #(
     .trigger_valid(trigger_valid),
     .trigger_tag(trigger_tag),
     .now_tag(now_tag),
-    .column_done_number(column_done_number),
+    .column_done_phase(column_done_phase),
     .head_valid(queue_valid),
     .head_number(queue_number),
     .head_tag(queue_tag),
     .head_stale(queue_stale),
+    .head_phase(queue_phase),
     .outstanding(outstanding),
     .next_number(next_number),
     .count_trigger(count_trigger),
@@ -210,6 +212,7 @@ module bluffton_core #(
   logic [COLUMNS-1:0][7:0] column_trigger_number;
   logic [COLUMNS-1:0][7:0] column_trigger_tag;
   logic [COLUMNS-1:0]      column_trigger_stale;
+  logic [COLUMNS-1:0]      column_trigger_phase;
   logic [COLUMNS-1:0][7:0] column_now_tag;
 
   trig_bcast u_trig_bcast (
@@ -219,11 +222,13 @@ module bluffton_core #(
     .head_number(queue_number),
     .head_tag(queue_tag),
     .head_stale(queue_stale),
+    .head_phase(queue_phase),
     .now_tag(now_tag),
     .column_trigger_valid(column_trigger_valid),
     .column_trigger_number(column_trigger_number),
     .column_trigger_tag(column_trigger_tag),
     .column_trigger_stale(column_trigger_stale),
+    .column_trigger_phase(column_trigger_phase),
     .column_now_tag(column_now_tag)
   );
 
@@ -258,9 +263,10 @@ module bluffton_core #(
       .trigger_number(column_trigger_number[index]),
       .trigger_tag(column_trigger_tag[index]),
       .trigger_stale(column_trigger_stale[index]),
+      .trigger_phase(column_trigger_phase[index]),
       .now_tag(column_now_tag[index]),
       .window(window),
-      .done_number(column_done_number[index]),
+      .done_phase(column_done_phase[index]),
       .count_hit_lost(count_hit_lost[index]),
       .count_hit_refused(count_hit_refused[index]),
       .head_valid(head_valid[index]),

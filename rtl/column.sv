@@ -16,9 +16,10 @@ module column #(
   input  logic [7:0]  trigger_number,
   input  logic [7:0]  trigger_tag,
   input  logic        trigger_stale,
+  input  logic        trigger_phase,
   input  logic [7:0]  now_tag,
   input  logic [6:0]  window,
-  output logic [7:0]  done_number,
+  output logic        done_phase,
   output logic        count_hit_lost,
   output logic        count_hit_refused,
   output logic        head_valid,
@@ -55,18 +56,20 @@ module column #(
   logic [REGIONS-1:0]        region_hit_lost;
 
   // Local copy of the broadcast trigger
-  // copy_new means copy_number differs from done_number. It is kept as a flop,
-  // computed from next-cycle values, to keep the number compare out of the
-  // token path.
-  logic number_differs_done;
-  logic number_differs_copy;
+  // copy_new means the broadcast serve phase differs from done_phase. It is
+  // kept as a flop, computed from next-cycle values, to keep the compare out of
+  // the token path.
+  logic copy_phase;
+  logic phase_differs_done;
+  logic phase_differs_copy;
 
-  assign number_differs_done = trigger_number != done_number;
-  assign number_differs_copy = trigger_number != copy_number;
+  assign phase_differs_done = trigger_phase != done_phase;
+  assign phase_differs_copy = trigger_phase != copy_phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_number <= '0;
+      copy_phase <= 1'b0;
       copy_tag <= '0;
       copy_stale <= 1'b0;
       copy_now_tag <= '0;
@@ -75,12 +78,13 @@ module column #(
     end else begin
       if (trigger_valid) begin
         copy_number <= trigger_number;
+        copy_phase <= trigger_phase;
         copy_tag <= trigger_tag;
         copy_stale <= trigger_stale;
         trigger_seen <= 1'b1;
       end
       copy_now_tag <= now_tag;
-      copy_new <= trigger_valid && (end_write ? number_differs_copy : number_differs_done);
+      copy_new <= trigger_valid && (end_write ? phase_differs_copy : phase_differs_done);
     end
   end
 
@@ -157,12 +161,12 @@ module column #(
   // End marker state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done_number <= 8'hFF;
+      done_phase <= 1'b1;
       truncated <= 1'b0;
       refused_count <= '0;
     end else begin
       if (end_write) begin
-        done_number <= copy_number;
+        done_phase <= copy_phase;
         truncated <= 1'b0;
         refused_count <= '0;
       end else if (hit_refuse) begin

@@ -8,11 +8,13 @@ module trig_bcast (
   input  logic [7:0]                            head_number,
   input  logic [7:0]                            head_tag,
   input  logic                                  head_stale,
+  input  logic                                  head_phase,
   input  logic [7:0]                            now_tag,
   output logic [bluffton_pkg::COLUMNS-1:0]      column_trigger_valid,
   output logic [bluffton_pkg::COLUMNS-1:0][7:0] column_trigger_number,
   output logic [bluffton_pkg::COLUMNS-1:0][7:0] column_trigger_tag,
   output logic [bluffton_pkg::COLUMNS-1:0]      column_trigger_stale,
+  output logic [bluffton_pkg::COLUMNS-1:0]      column_trigger_phase,
   output logic [bluffton_pkg::COLUMNS-1:0][7:0] column_now_tag
 );
 
@@ -22,6 +24,7 @@ module trig_bcast (
   logic [7:0] stage_number;
   logic [7:0] stage_tag;
   logic       stage_stale;
+  logic       stage_phase;
   logic [7:0] stage_now_tag;
 
   // Centre stage
@@ -31,12 +34,14 @@ module trig_bcast (
       stage_number <= '0;
       stage_tag <= '0;
       stage_stale <= 1'b0;
+      stage_phase <= 1'b0;
       stage_now_tag <= '0;
     end else begin
       stage_valid <= head_valid;
       stage_number <= head_number;
       stage_tag <= head_tag;
       stage_stale <= head_stale;
+      stage_phase <= head_phase;
       stage_now_tag <= now_tag;
     end
   end
@@ -52,12 +57,14 @@ module trig_bcast (
         column_trigger_number[column] <= '0;
         column_trigger_tag[column] <= '0;
         column_trigger_stale[column] <= 1'b0;
+        column_trigger_phase[column] <= 1'b0;
         column_now_tag[column] <= '0;
       end else begin
         column_trigger_valid[column] <= stage_valid;
         column_trigger_number[column] <= stage_number;
         column_trigger_tag[column] <= stage_tag;
         column_trigger_stale[column] <= stage_stale;
+        column_trigger_phase[column] <= stage_phase;
         column_now_tag[column] <= stage_now_tag;
       end
     end

@@ -3,18 +3,21 @@
 // The queue shifts toward entry 0, which is the head and is read straight from
 // its flops. Every decoded trigger takes the next number, and it is dropped
 // with its number used up when 16 are outstanding. The head leaves when all
-// eight columns report its number as done.
+// eight columns report its serve phase as done. The phase flips with every
+// head that leaves, so a number that repeats after 255 drops in a row is still
+// served.
 module trig_queue (
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  trigger_valid,
   input  logic [7:0]                            trigger_tag,
   input  logic [7:0]                            now_tag,
-  input  logic [bluffton_pkg::COLUMNS-1:0][7:0] column_done_number,
+  input  logic [bluffton_pkg::COLUMNS-1:0]      column_done_phase,
   output logic                                  head_valid,
   output logic [7:0]                            head_number,
   output logic [7:0]                            head_tag,
   output logic                                  head_stale,
+  output logic                                  head_phase,
   output logic [4:0]                            outstanding,
   output logic [7:0]                            next_number,
   output logic                                  count_trigger,
@@ -30,26 +33,34 @@ module trig_queue (
   logic [DEPTH-1:0]      entry_stale;
   logic [4:0]            count;
 
-  // Done numbers
-  // The done numbers come from the far columns, so they are registered once
+  // Done phases
+  // The done phases come from the far columns, so they are registered once
   // here before the compare.
-  logic [COLUMNS-1:0][7:0] done_number;
-  logic [COLUMNS-1:0]      column_done;
-  logic                    pop;
+  logic [COLUMNS-1:0] done_phase;
+  logic [COLUMNS-1:0] column_done;
+  logic               pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done_number <= {COLUMNS{8'hFF}};
+      done_phase <= {COLUMNS{1'b1}};
     end else begin
-      done_number <= column_done_number;
+      done_phase <= column_done_phase;
     end
   end
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_done
-    assign column_done[column] = (done_number[column] == entry_number[0]);
+    assign column_done[column] = (done_phase[column] == head_phase);
   end
 
   assign pop = head_valid && (&column_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_phase <= 1'b0;
+    end else if (pop) begin
+      head_phase <= !head_phase;
+    end
+  end
 
   // Stale marking
   function automatic logic is_stale(input logic [7:0] now, input logic [7:0] tag);
