@@ -202,7 +202,7 @@ writes its end marker with the truncation flag set.
 Latency buffer
 --------------
 
-Each region has ``LB_DEPTH`` entries (4 in this design) of a valid bit, the tag
+Each region has ``LB_DEPTH`` entries (4 in this design, from the cell count of the first synthesis) of a valid bit, the tag
 and the ToT. A hit addressed to the region is written into its lowest free
 entry, judged by the valid bits at the start of the cycle. If no entry is free
 the hit is dropped and counted in ``HIT_LOST_COUNT``, even when an entry is
@@ -253,8 +253,11 @@ Column FIFO
 -----------
 
 ``column_fifo`` keeps 512 words in one ``RM_IHPSG13_1P_512x32_c2_bm_bist`` behind
-``sram_512x32``. Its fill count includes the word in the write register, so a
-FIFO is empty only when nothing of an event is on its way to it. A pending
+``sram_512x32`` and two more in its head registers, so a stalled FIFO holds 514
+words. Free words are counted in the SRAM alone, and the count includes the
+word in the write register, so a FIFO is empty only when nothing of an event is
+on its way to it. The head is left out of the free count because it takes the
+builder's pop out of the token's one-cycle path. A pending
 write always has the port. When no write is pending and the two-word head has
 room, the FIFO reads the next word. ``A_DOUT`` goes straight into a capture
 register at the macro's pin edge, with no logic in between, because the read

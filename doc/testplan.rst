@@ -5,7 +5,7 @@ The top-level testbench ``tb/bluffton_tb.sv`` drives the chip only through its
 pads and checks every east event against the reference model in
 ``tb/bluffton_model.sv``. The model follows the event-building rules of the
 specification: the crossing counter with its free run, the window and age
-rules, the latency buffer of four entries, the queue of 16 with its numbering
+rules, the latency buffer of ``LB_DEPTH`` entries, the queue of 16 with its numbering
 and drops, stale triggers, the two-free-words rule of the column FIFOs and the
 header, hit and trailer formats. Where the specification leaves an order free,
 or where a west word meets a reset edge, the model accepts either outcome.
@@ -55,11 +55,11 @@ counted an error.
        ``spi_miso`` low outside read data
      - DR-3, DR-6
    * - ``fifo_full``
-     - ``east_busy`` held from reset while 31 events fill column 1, then
-       released and raised six times during the drain
-     - truncation after exactly 510 - fill hits, the trailer flag,
-       ``HIT_REFUSED_COUNT`` 8, no east word while busy, at most five bytes
-       after each rise of ``east_busy``
+     - ``east_busy`` held from reset while events with every region of column 1
+       full fill its FIFO, then released and raised six times during the drain
+     - the last event keeps exactly 510 less the fill in hits and refuses half,
+       the trailer flag, ``HIT_REFUSED_COUNT``, no east word while busy, at most
+       five bytes after each rise of ``east_busy``
      - DR-7
    * - ``queue_full``
      - as ``fifo_full``, then 17 triggers behind the full FIFO and hits that

@@ -1,0 +1,29 @@
+# Capture mode
+set constraints [file dirname [file normalize [info script]]]
+
+# Clocks
+create_clock -name core_clk -period 25.0 [get_ports core_clk]
+
+# The east_clk pad forwards the group 3 clock in test mode, which the tester does not sample.
+create_generated_clock -name east_clk -source [get_pins u_core.u_clock_reset.u_mux_east_div.u_cell/X] \
+  -master_clock core_clk -divide_by 1 [get_ports east_clk]
+
+# Test pins
+# Test muxes on the group clocks, resets straight from rst_n
+set_case_analysis 1 [get_ports test_mode]
+# Group muxes on core_clk, clock gates' test enable off
+set_case_analysis 0 [get_ports test_scan_en]
+
+source $constraints/ports.tcl
+
+# Tester
+set tester_inputs [get_ports {west_data* west_frame spi_mosi spi_cs_n}]
+set tester_outputs [get_ports {east_data* east_frame spi_miso test_bist_done test_bist_fail}]
+# As in shift, inputs change and outputs are strobed 5 ns before a rising core_clk edge.
+set_input_delay -clock core_clk -max 20.0 $tester_inputs
+set_input_delay -clock core_clk -min 0.0 $tester_inputs
+set_output_delay -clock core_clk -max 5.0 $tester_outputs
+set_output_delay -clock core_clk -min 0.0 $tester_outputs
+
+source $constraints/asynchronous.tcl
+source $constraints/margins.tcl

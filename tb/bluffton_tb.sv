@@ -1,0 +1,1173 @@
+`timescale 1ns/1ps
+// Top-level testbench of Bluffton-EOC: pads only, checked against bluffton_model_pkg
+module bluffton_tb;
+  import bluffton_model_pkg::*;
+
+  // register map
+  localparam int REG_ID = 8'h00;
+  localparam int REG_CONTROL = 8'h01;
+  localparam int REG_WINDOW = 8'h02;
+  localparam int REG_CROSSING_STEP = 8'h03;
+  localparam int REG_STATUS = 8'h04;
+  localparam int REG_BIST_FAIL = 8'h05;
+  localparam int REG_SPARE = 8'h06;
+  localparam int REG_QUEUE = 8'h07;
+  localparam int REG_TRIGGER_COUNT = 8'h08;
+  localparam int REG_TRIGGER_DROP_COUNT = 8'h09;
+  localparam int REG_MALFORMED_COUNT = 8'h0A;
+  localparam int REG_CUT_COUNT = 8'h0B;
+  localparam int REG_HIT_LOST_COUNT = 8'h0C;
+  localparam int REG_HIT_REFUSED_COUNT = 8'h0D;
+  localparam int REG_EVENT_COUNT = 8'h0E;
+  localparam int REG_HIT_COUNT = 8'h0F;
+
+  localparam real WEST_HALF = 5.0;
+  localparam real WEST_PHASE = 3.31;
+  localparam real SPI_PERIOD = 100.0;
+  localparam real CHIP_RESET_NS = 100.0;
+
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic west_clk = 1'b0;
+  logic west_frame = 1'b0;
+  logic [7:0] west_data = 8'h00;
+  wire east_clk;
+  wire east_frame;
+  wire [7:0] east_data;
+  logic east_busy = 1'b0;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  wire spi_miso;
+  logic test_mode = 1'b0;
+  logic test_scan_en = 1'b0;
+  logic test_bist_en = 1'b0;
+  wire test_bist_done;
+  wire test_bist_fail;
+  logic [15:0] test_spare = 16'h0000;
+
+  bluffton_chip dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .west_clk(west_clk),
+    .west_frame(west_frame),
+    .west_data(west_data),
+    .east_clk(east_clk),
+    .east_frame(east_frame),
+    .east_data(east_data),
+    .east_busy(east_busy),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .test_mode(test_mode),
+    .test_scan_en(test_scan_en),
+    .test_bist_en(test_bist_en),
+    .test_bist_done(test_bist_done),
+    .test_bist_fail(test_bist_fail),
+    .test_spare(test_spare)
+  );
+
+  string test_name = "workload";
+  int seed = 1;
+  real period = 8.474;
+  real core_half = 4.237;
+  bit core_run = 1'b1;
+  int errors = 0;
+  bluffton_model model;
+
+  // clocks
+  initial begin
+    forever begin
+      if (!core_run) wait (core_run);
+      #(core_half) core_clk = 1'b1;
+      #(core_half) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(WEST_PHASE);
+    forever #(WEST_HALF) west_clk = ~west_clk;
+  end
+
+  task automatic fail(string text);
+    errors++;
+    $display("BENCH ERROR @%0t [%s]: %s", $realtime, test_name, text);
+  endtask
+
+  // crossing counter of the front end
+  real cross_t0 = 0.0;
+  real cross_period = 25.0;
+
+  function automatic int crossing();
+    return $rtoi(($realtime - cross_t0) / cross_period);
+  endfunction
+
+  function automatic void restart_crossings();
+    cross_t0 = $realtime;
+  endfunction
+
+  function automatic void set_crossing(int value);
+    cross_t0 = $realtime - value * cross_period;
+  endfunction
+
+  // west link driver
+  int hit_serial = 0;
+  int last_hit_tag = 0;
+  int west_words = 0;
+  real west_first_t = 0.0;
+  real west_last_t = 0.0;
+
+  // reset windows in which words are lost (never) or may be lost at the edges (maybe)
+  real never_lo[$];
+  real never_hi[$];
+  real maybe_lo[$];
+  real maybe_hi[$];
+
+  function automatic sent_t classify(real t_first, real t_last);
+    foreach (never_lo[i])
+      if (t_last >= never_lo[i] && t_first <= never_hi[i]) return SENT_NEVER;
+    foreach (maybe_lo[i])
+      if (t_last >= maybe_lo[i] && t_first <= maybe_hi[i]) return SENT_MAYBE;
+    return SENT_SURE;
+  endfunction
+
+  task automatic west_byte(logic frame, logic [7:0] value, output real t);
+    @(negedge west_clk);
+    west_frame = frame;
+    west_data = value;
+    @(posedge west_clk);
+    t = $realtime;
+  endtask
+
+  task automatic west_word(logic [31:0] word, output real t_first, output real t_last);
+    real t;
+    for (int b = 3; b >= 0; b--) begin
+      west_byte(b == 3, word[b*8 +: 8], t);
+      if (b == 3) t_first = t;
+    end
+    t_last = t;
+    west_words++;
+    if (west_words == 1) west_first_t = t_first;
+    west_last_t = t_last;
+  endtask
+
+  // idle slots of four west cycles with random bytes and no frame
+  task automatic west_idle(int slots);
+    real t;
+    for (int i = 0; i < slots * 4; i++)
+      west_byte(1'b0, 8'($urandom), t);
+  endtask
+
+  task automatic send_hit(int column, int region, int tag);
+    real t_first;
+    real t_last;
+    int tot;
+    sent_t sent;
+    tot = hit_serial & 16'hffff;
+    hit_serial++;
+    last_hit_tag = tag & 255;
+    west_word({2'b01, 3'(column), 2'(region), 1'b0, 8'(tag), 16'(tot)}, t_first, t_last);
+    sent = classify(t_first, t_last);
+    void'(model.push_hit(column, region, tag, tot, t_first, t_last, sent));
+  endtask
+
+  task automatic send_trigger(int tag, output int number);
+    real t_first;
+    real t_last;
+    west_word({2'b10, 6'($urandom), 8'(tag), 16'($urandom)}, t_first, t_last);
+    if (classify(t_first, t_last) != SENT_SURE)
+      fail("bench sent a trigger across a reset edge");
+    number = model.push_trigger(tag, t_first, t_last);
+    last_trigger_t = t_last;
+  endtask
+
+  real last_trigger_t = 0.0;
+
+  task automatic send_malformed(int kind, int tag);
+    real t_first;
+    real t_last;
+    if (kind == 0)
+      west_word({2'b11, 6'($urandom), 8'(tag), 16'($urandom)}, t_first, t_last);
+    else
+      west_word({2'b01, 3'($urandom), 2'($urandom), 1'b1, 8'(tag), 16'($urandom)}, t_first, t_last);
+    model.push_malformed(classify(t_first, t_last));
+  endtask
+
+  task automatic send_idle_word();
+    real t_first;
+    real t_last;
+    west_word({2'b00, 30'($urandom)}, t_first, t_last);
+  endtask
+
+  // a word cut by the frame strobe of the next one after bytes bytes
+  task automatic send_cut(logic [31:0] word, int bytes);
+    real t;
+    real t_first;
+    for (int b = 0; b < bytes; b++) begin
+      west_byte(b == 0, word[(3-b)*8 +: 8], t);
+      if (b == 0) t_first = t;
+    end
+    model.push_cut(classify(t_first, t));
+  endtask
+
+  // SPI master, mode 0 at 10 MHz
+  bit spi_check_miso = 1'b1;
+  real spi_edge24 = 0.0;
+
+  task automatic spi_transfer(bit read, int address, int data, output int result, input int cut = 0);
+    int bits;
+    logic [24:0] out;
+    int value;
+    logic v1;
+    logic v2;
+    logic v3;
+    real t0;
+    bits = read ? 25 : 24;
+    out = read ? {1'b1, 7'(address), 17'h0} : {1'b0, 7'(address), 16'(data), 1'b0};
+    value = 0;
+    result = -1;
+    spi_cs_n = 1'b0;
+    t0 = $realtime;
+    spi_mosi = out[24];
+    #1;
+    if (spi_check_miso && spi_miso !== 1'b0) fail($sformatf("spi_miso %b after spi_cs_n fell", spi_miso));
+    #(SPI_PERIOD / 2 - 1);
+    for (int e = 1; e <= bits; e++) begin
+      real delay;
+      spi_sclk = 1'b1;
+      if (e == 24) spi_edge24 = $realtime;
+      #1;
+      v1 = spi_miso;
+      #(SPI_PERIOD / 2 - 1);
+      spi_sclk = 1'b0;
+      if (cut != 0 && e == cut) begin
+        #(SPI_PERIOD / 4);
+        spi_cs_n = 1'b1;
+        #5;
+        if (spi_check_miso && spi_miso !== 1'b0) fail("spi_miso not low after spi_cs_n rose");
+        #(SPI_PERIOD - 5);
+        return;
+      end
+      delay = 6.0 + ($urandom % 36);
+      #5;
+      v2 = spi_miso;
+      #(delay - 5);
+      if (e < bits) spi_mosi = out[24 - e];
+      #(SPI_PERIOD / 2 - delay - 1);
+      v3 = spi_miso;
+      #1;
+      if (spi_check_miso) begin
+        if (v1 !== v2 || v2 !== v3)
+          fail($sformatf("spi_miso changed between rising edges after edge %0d (%b %b %b)", e, v1, v2, v3));
+        if ((!read || e < 9) && v2 !== 1'b0)
+          fail($sformatf("spi_miso %b header_count the first data bit (edge %0d)", v2, e));
+      end
+      if (read && e >= 9 && e <= 24) value = (value << 1) | ((v2 === 1'b1) ? 1 : 0);
+    end
+    #(SPI_PERIOD / 4);
+    spi_cs_n = 1'b1;
+    #5;
+    if (spi_check_miso && spi_miso !== 1'b0) fail("spi_miso not low while spi_cs_n is high");
+    #(SPI_PERIOD - 5);
+    result = value;
+    if (read && spi_check_miso && spi_miso_x(v2)) fail("spi_miso unknown during a read");
+  endtask
+
+  function automatic bit spi_miso_x(logic v);
+    return v === 1'bx || v === 1'bz;
+  endfunction
+
+  task automatic spi_write(int address, int data);
+    int unused;
+    spi_transfer(1'b0, address, data, unused);
+    if (address >= REG_TRIGGER_COUNT && address <= REG_HIT_COUNT) model.clear_counter(address);
+  endtask
+
+  task automatic spi_read(int address, output int value);
+    spi_transfer(1'b1, address, 0, value);
+  endtask
+
+  task automatic expect_reg(int address, int expected, string name);
+    int value;
+    spi_read(address, value);
+    if (value != expected) fail($sformatf("%s reads %04h, expected %04h", name, value, expected));
+  endtask
+
+  task automatic expect_counter(int address, string name);
+    int value;
+    spi_read(address, value);
+    model.check_counter(address, value, name);
+  endtask
+
+  task automatic check_all_counters();
+    model.settle($realtime);
+    expect_counter(REG_TRIGGER_COUNT, "TRIGGER_COUNT");
+    expect_counter(REG_TRIGGER_DROP_COUNT, "TRIGGER_DROP_COUNT");
+    expect_counter(REG_MALFORMED_COUNT, "MALFORMED_COUNT");
+    expect_counter(REG_CUT_COUNT, "CUT_COUNT");
+    expect_counter(REG_HIT_LOST_COUNT, "HIT_LOST_COUNT");
+    expect_counter(REG_HIT_REFUSED_COUNT, "HIT_REFUSED_COUNT");
+    expect_counter(REG_EVENT_COUNT, "EVENT_COUNT");
+    expect_counter(REG_HIT_COUNT, "HIT_COUNT");
+  endtask
+
+  // east link monitor
+  bit mon_on = 1'b0;
+  bit hold_low = 1'b0;
+  real discard_until = 0.0;
+  logic [31:0] mon_word = 32'h0;
+  int mon_bytes = 0;
+  real mon_t0 = 0.0;
+  logic [31:0] ev_words[$];
+  real ev_times[$];
+  int headers_seen = 0;
+  int trailers_seen = 0;
+  int east_words_seen = 0;
+  real last_header_t = 0.0;
+  real last_east_t = 0.0;
+  bit busy_watch = 1'b0;
+  real busy_rise_t = 0.0;
+  int bytes_after_busy = 0;
+  int max_bytes_after_busy = 0;
+  int events_dropped_partial = 0;
+
+  task automatic east_word(logic [31:0] word, real t);
+    east_words_seen++;
+    last_east_t = t;
+    case (word[31:30])
+      2'b10: begin
+        if (ev_words.size() != 0) fail($sformatf("header %08h header_count the trailer of the event in progress", word));
+        ev_words.delete();
+        ev_times.delete();
+        ev_words.push_back(word);
+        ev_times.push_back(t);
+        headers_seen++;
+        last_header_t = t;
+      end
+      2'b01: begin
+        if (ev_words.size() == 0) fail($sformatf("hit %08h outside an event", word));
+        else begin
+          ev_words.push_back(word);
+          ev_times.push_back(t);
+        end
+      end
+      2'b11: begin
+        if (ev_words.size() == 0) fail($sformatf("trailer %08h without a header", word));
+        else begin
+          ev_words.push_back(word);
+          ev_times.push_back(t);
+          model.check_event(ev_words, ev_times);
+          trailers_seen++;
+        end
+        ev_words.delete();
+        ev_times.delete();
+      end
+      default: fail($sformatf("east word %08h has type 00", word));
+    endcase
+  endtask
+
+  always @(posedge east_clk) begin
+    if (mon_on) begin
+      if ($realtime < discard_until) begin
+        if (ev_words.size() != 0) events_dropped_partial++;
+        mon_bytes = 0;
+        ev_words.delete();
+        ev_times.delete();
+      end else if (hold_low) begin
+        if (east_frame !== 1'b0 || east_data !== 8'h00)
+          fail($sformatf("east_frame %b east_data %02h while the event path is in reset", east_frame, east_data));
+      end else begin
+        bit is_byte;
+        is_byte = 1'b0;
+        if (mon_bytes == 0) begin
+          if (east_frame === 1'b1) begin
+            mon_word = {24'h0, east_data};
+            mon_bytes = 1;
+            mon_t0 = $realtime;
+            is_byte = 1'b1;
+          end else if (east_frame !== 1'b0 || east_data !== 8'h00)
+            fail($sformatf("east_frame %b east_data %02h with no word to send", east_frame, east_data));
+        end else begin
+          if (east_frame !== 1'b0) fail($sformatf("east_frame %b in byte %0d of a word", east_frame, mon_bytes));
+          mon_word = {mon_word[23:0], east_data};
+          mon_bytes++;
+          is_byte = 1'b1;
+          if (mon_bytes == 4) begin
+            mon_bytes = 0;
+            east_word(mon_word, mon_t0);
+          end
+        end
+        if (is_byte && busy_watch && east_busy && $realtime > busy_rise_t) begin
+          bytes_after_busy++;
+          if (bytes_after_busy > max_bytes_after_busy) max_bytes_after_busy = bytes_after_busy;
+        end
+      end
+    end
+  end
+
+  // ports while rst_n holds the chip
+  always @(negedge rst_n) begin
+    if (mon_on && !test_mode) begin
+      #20;
+      while (!rst_n && !test_mode) begin
+        if (east_clk !== 1'b0 || east_frame !== 1'b0 || east_data !== 8'h00 || spi_miso !== 1'b0 || test_bist_done !== 1'b0 || test_bist_fail !== 1'b0)
+          fail($sformatf("outputs not low in chip reset: east_clk %b east_frame %b east_data %02h spi_miso %b bist %b%b",
+                         east_clk, east_frame, east_data, spi_miso, test_bist_done, test_bist_fail));
+        #(period);
+      end
+    end
+  end
+
+  task automatic raise_busy();
+    bytes_after_busy = 0;
+    busy_rise_t = $realtime;
+    east_busy = 1'b1;
+    busy_watch = 1'b1;
+  endtask
+
+  task automatic drop_busy();
+    if (busy_watch && bytes_after_busy > 5)
+      fail($sformatf("%0d bytes left after east_busy rose at %0t", bytes_after_busy, busy_rise_t));
+    busy_watch = 1'b0;
+    east_busy = 1'b0;
+  endtask
+
+  // wait until the east link has been quiet for a while
+  task automatic wait_drain(real quiet_ns, real limit_ns);
+    real start;
+    start = $realtime;
+    forever begin
+      #(quiet_ns);
+      if ($realtime - last_east_t >= quiet_ns && mon_bytes == 0) break;
+      if ($realtime - start > limit_ns) begin
+        fail("east link did not drain");
+        break;
+      end
+    end
+  endtask
+
+  // chip reset, with the margins at which west words may or may not be taken in
+  task automatic chip_reset(real length);
+    real t_fall;
+    @(negedge west_clk);
+    t_fall = $realtime;
+    rst_n = 1'b0;
+    never_lo.push_back(t_fall);
+    never_hi.push_back(t_fall + length);
+    maybe_lo.push_back(t_fall + length);
+    maybe_hi.push_back(t_fall + length + 8 * period + 6 * 2 * WEST_HALF);
+    discard_until = t_fall + 1.0;
+    model.epoch_start(t_fall + length, 1'b1);
+    #(length);
+    rst_n = 1'b1;
+    model.restart_clock($realtime + 2.0 * period);
+    restart_crossings();
+    discard_until = $realtime + 4.0 * period;
+  endtask
+
+  // register write that changes CONTROL; event-path and link reset edges follow the 24th clock
+  task automatic write_control(int value, int previous);
+    real t0;
+    real a_lo;
+    real a_hi;
+    bit event_now;
+    bit event_before;
+    bit link_now;
+    bit link_before;
+    event_now = value[1];
+    event_before = previous[1];
+    link_now = value[0] | value[1];
+    link_before = previous[0] | previous[1];
+    t0 = $realtime + SPI_PERIOD / 2 + 23 * SPI_PERIOD;
+    a_lo = t0 - 1.0 * period;
+    a_hi = t0 + 14.0 * period + 8 * 2 * WEST_HALF;
+    if (link_now && !link_before && event_now) begin
+      never_lo.push_back(a_lo - 40.0);
+      never_hi.push_back(NEVER);
+    end else if (link_now && !link_before) begin
+      maybe_lo.push_back(a_lo - 40.0);
+      maybe_hi.push_back(a_hi);
+      never_lo.push_back(a_hi);
+      never_hi.push_back(NEVER);
+    end
+    if (!link_now && link_before) begin
+      never_hi[never_hi.size() - 1] = a_lo;
+      maybe_lo.push_back(a_lo);
+      maybe_hi.push_back(a_hi);
+    end
+    if (event_now && !event_before) begin
+      fork
+        begin
+          #(a_lo - $realtime);
+          discard_until = a_hi + 4.0 * period;
+          model.epoch_start(NEVER, 1'b0);
+          #(a_hi + 5.0 * period - $realtime);
+          hold_low = 1'b1;
+        end
+      join_none
+    end
+    if (!event_now && event_before) begin
+      fork
+        begin
+          #(a_lo - $realtime);
+          hold_low = 1'b0;
+          discard_until = a_lo + 2.0 * period;
+          #(a_hi - $realtime);
+          model.restart_clock(a_lo + 4.0 * period);
+          restart_crossings();
+        end
+      join_none
+    end
+    spi_write(REG_CONTROL, value);
+  endtask
+
+  task automatic write_window(int value);
+    spi_write(REG_WINDOW, value);
+    #(8 * period);
+    model.set_window(value);
+  endtask
+
+  task automatic write_step(int value);
+    spi_write(REG_CROSSING_STEP, value);
+    #(8 * period);
+    model.set_step(value);
+  endtask
+
+  // power-up: reset with clocks running, then the east monitor is judged
+  task automatic power_up();
+    rst_n = 1'b0;
+    #(300);
+    rst_n = 1'b1;
+    model.restart_clock($realtime + 2.0 * period);
+    restart_crossings();
+    #(4 * period);
+    mon_on = 1'b1;
+  endtask
+
+  // traffic shape of the workload: region i of every 32 hits, triggers with a latency in crossings
+  int hit_region_next = 0;
+  bit traffic_on = 1'b0;
+  bit traffic_triggers = 1'b1;
+  int traffic_latency = 12;
+  int traffic_trigger_every = 25;
+  int traffic_tag_offset = 0;
+  int traffic_triggers_sent = 0;
+  int traffic_numbers[$];
+
+  task automatic traffic_slot(int slot);
+    int tag;
+    int number;
+    if (traffic_triggers && slot % traffic_trigger_every == traffic_trigger_every - 1 && crossing() >= traffic_latency + 4) begin
+      send_trigger(crossing() - traffic_latency, number);
+      traffic_triggers_sent++;
+      traffic_numbers.push_back(number);
+    end else begin
+      tag = crossing() + traffic_tag_offset;
+      send_hit(hit_region_next % 8, (hit_region_next / 8) % 4, tag);
+      hit_region_next = (hit_region_next + 1) % 32;
+    end
+  endtask
+
+  task automatic traffic_run(int slots);
+    for (int s = 0; s < slots; s++) traffic_slot(s);
+  endtask
+
+  // background traffic for the reset and BIST runs
+  int background_slot = 0;
+
+  task automatic background();
+    while (traffic_on) begin
+      traffic_slot(background_slot);
+      background_slot++;
+    end
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int accepted;
+    int hits;
+    int triggers;
+    int slots;
+    real window_ns;
+    real words_per_kcycle;
+    int first_word;
+    power_up();
+    #(200);
+    slots = 750;
+    first_word = west_words;
+    traffic_run(slots);
+    window_ns = west_last_t - west_first_t + 2 * WEST_HALF;
+    west_idle(2);
+    wait_drain(400.0, 20000.0);
+    model.settle($realtime);
+    spi_read(REG_HIT_COUNT, hits);
+    spi_read(REG_TRIGGER_COUNT, triggers);
+    accepted = hits + triggers;
+    if (accepted > west_words - first_word) accepted = west_words - first_word;
+    words_per_kcycle = accepted * 1000.0 * period / window_ns;
+    check_all_counters();
+    if (model.events_checked != traffic_triggers_sent)
+      fail($sformatf("%0d events checked for %0d triggers", model.events_checked, traffic_triggers_sent));
+    $display("workload: %0d words in %0.1f ns, %0d accepted, %0d events, %0d hits in events", west_words - first_word, window_ns, accepted, model.events_checked, model.hits_checked);
+    $display("FIGURE words_per_kcycle %0.2f", words_per_kcycle);
+    $display("FIGURE hits_lost %0d", model.must_missing);
+    if (words_per_kcycle < 211.0) fail($sformatf("words_per_kcycle %0.2f below 211", words_per_kcycle));
+  endtask
+
+  task automatic run_latency();
+    real worst;
+    int number;
+    int cycles;
+    power_up();
+    #(500);
+    worst = 0.0;
+    for (int i = 0; i < 16; i++) begin
+      int tag;
+      real latency;
+      int header_count;
+      tag = 20 + 9 * i;
+      send_hit(i % 8, i % 4, tag);
+      send_hit((i + 3) % 8, (i + 1) % 4, tag);
+      west_idle(3 + $urandom % 4);
+      for (int k = 0; k < (i % 5); k++) begin
+        real t;
+        west_byte(1'b0, 8'($urandom), t);
+      end
+      header_count = headers_seen;
+      send_trigger(tag, number);
+      for (int k = 0; k < 400 && headers_seen == header_count; k++) #(5);
+      if (headers_seen == header_count) fail($sformatf("no header for trigger %0d within 2 us", number));
+      else begin
+        latency = last_header_t - last_trigger_t;
+        if (latency > worst) worst = latency;
+        $display("latency: trigger %0d header after %0.3f ns (%0.2f core cycles)", number, latency, latency / period);
+      end
+      west_idle(20);
+    end
+    wait_drain(300.0, 5000.0);
+    cycles = $rtoi(worst / period);
+    if (cycles * period < worst - 0.001) cycles++;
+    $display("FIGURE trigger_latency_cycles %0d", cycles);
+    if (cycles > 14) fail($sformatf("trigger latency %0d core cycles, limit 14", cycles));
+    check_all_counters();
+  endtask
+
+  // window at its maximum, trigger gaps over 128 crossings, a gap over 121..127 and a long gap without hits
+  task automatic run_expiry();
+    int number;
+    int slot;
+    int probe_slot;
+    int tags[int];
+    power_up();
+    write_window(127);
+    write_step($rtoi(65536.0 * period / 10.0));
+    cross_period = 10.0;
+    restart_crossings();
+    model.restart_clock($realtime);
+    slot = 0;
+    probe_slot = 40;
+    for (int s = 0; s < 300; s++) begin
+      int tag;
+      bit trigger_here;
+      tag = crossing();
+      trigger_here = (s % 38 == 37) || (s == probe_slot + 67) || (s == 200 + 60 + 67);
+      if (s == probe_slot + 31) begin
+        west_idle(1);
+      end else if (s >= 200 && s < 260) begin
+        if (s == 200) send_hit(5, 2, tag);
+        else west_idle(1);
+      end else if (trigger_here && crossing() > 16) begin
+        send_trigger(crossing() - 12, number);
+      end else begin
+        send_hit(hit_region_next % 8, (hit_region_next / 8) % 4, tag);
+        hit_region_next = (hit_region_next + 1) % 32;
+      end
+    end
+    west_idle(4);
+    wait_drain(400.0, 20000.0);
+    check_all_counters();
+  endtask
+
+  task automatic run_spi();
+    int value;
+    int spare;
+    rst_n = 1'b0;
+    #(300);
+    @(posedge core_clk);
+    rst_n = 1'b1;
+    @(negedge core_clk);
+    expect_reg(REG_ID, 16'hB1EC, "ID right after reset");
+    mon_on = 1'b1;
+    expect_reg(REG_WINDOW, 8, "WINDOW reset value");
+    expect_reg(REG_CROSSING_STEP, 22216, "CROSSING_STEP reset value");
+    expect_reg(REG_CONTROL, 0, "CONTROL reset value");
+    expect_reg(REG_STATUS, 0, "STATUS reset value");
+    expect_reg(REG_QUEUE, 0, "QUEUE reset value");
+    expect_reg(REG_BIST_FAIL, 0, "BIST_FAIL reset value");
+    for (int i = 0; i < 3; i++) begin
+      value = $urandom;
+      spi_write(REG_WINDOW, value);
+      expect_reg(REG_WINDOW, value & 16'h7f, "WINDOW read-back");
+      value = $urandom;
+      spi_write(REG_CROSSING_STEP, value);
+      expect_reg(REG_CROSSING_STEP, value & 16'hffff, "CROSSING_STEP read-back");
+    end
+    spi_write(REG_CONTROL, 16'hfffc);
+    expect_reg(REG_CONTROL, 0, "CONTROL with only unused bits written");
+    spi_write(REG_CONTROL, 1);
+    expect_reg(REG_CONTROL, 1, "CONTROL.LINK_RESET read-back");
+    spi_read(REG_STATUS, value);
+    if (value[4:3] != 2'b10) fail($sformatf("STATUS %04h with LINK_RESET set", value));
+    spi_write(REG_CONTROL, 3);
+    expect_reg(REG_CONTROL, 3, "CONTROL read-back");
+    spi_read(REG_STATUS, value);
+    if (value[4:3] != 2'b11) fail($sformatf("STATUS %04h with both resets set", value));
+    spi_write(REG_CONTROL, 0);
+    expect_reg(REG_CONTROL, 0, "CONTROL cleared");
+    spi_read(REG_STATUS, value);
+    if (value[4:3] != 2'b00) fail($sformatf("STATUS %04h after the resets were cleared", value));
+    spi_write(REG_ID, 16'h1234);
+    expect_reg(REG_ID, 16'hB1EC, "ID after a write");
+    spi_write(8'h10, 16'hffff);
+    expect_reg(8'h10, 0, "unlisted address 0x10");
+    expect_reg(8'h7f, 0, "unlisted address 0x7F");
+    spare = $urandom;
+    test_spare = spare;
+    #(200);
+    expect_reg(REG_SPARE, spare & 16'hffff, "SPARE");
+    test_spare = ~spare;
+    #(200);
+    expect_reg(REG_SPARE, ~spare & 16'hffff, "SPARE");
+
+    // a transfer cut short by spi_cs_n is discarded; the next one starts right after the rise
+    spi_write(REG_WINDOW, 16'h21);
+    for (int cut = 1; cut < 24; cut += 4 + ($urandom % 3)) begin
+      int unused;
+      spi_transfer(1'b0, REG_WINDOW, 16'h5a, unused, cut);
+      expect_reg(REG_WINDOW, 16'h21, $sformatf("WINDOW after a write cut at clock %0d", cut));
+    end
+    begin
+      int unused;
+      spi_transfer(1'b1, REG_ID, 0, unused, 13);
+    end
+    expect_reg(REG_ID, 16'hB1EC, "ID after a cut read");
+    spi_write(REG_WINDOW, 8);
+    spi_write(REG_CROSSING_STEP, 22216);
+    expect_reg(REG_WINDOW, 8, "WINDOW restored");
+
+    // chip reset cuts a transfer; the access after rst_n rises works from its first bit
+    for (int cut = 3; cut <= 25; cut += 5 + ($urandom % 3)) begin
+      int unused;
+      spi_write(REG_WINDOW, 16'h33);
+      fork
+        spi_transfer(cut > 24, cut > 24 ? REG_ID : REG_CROSSING_STEP, 16'h4321, unused, cut);
+        begin
+          #(SPI_PERIOD / 2 + (cut - 1) * SPI_PERIOD - 30);
+          rst_n = 1'b0;
+          #(CHIP_RESET_NS);
+          rst_n = 1'b1;
+        end
+      join
+      expect_reg(REG_WINDOW, 8, "WINDOW after chip reset in a transfer");
+      expect_reg(REG_CROSSING_STEP, 22216, "CROSSING_STEP after chip reset in a transfer");
+    end
+  endtask
+
+  // east_busy held until column 1 fills; with queue_full, 17 triggers behind it that go stale
+  task automatic run_fifo(bit queue_full);
+    int number;
+    int tag;
+    int value;
+    int events;
+    int per_event;
+    int accepted_last;
+    int fill_before_last;
+    int first_hits;
+    int middle;
+    int first_numbers[$];
+    // column 1 fills with full regions per event; the last event finds room for half of its hits
+    per_event = 4 * LB_DEPTH;
+    accepted_last = per_event - per_event / 2;
+    fill_before_last = (FIFO_WORDS - 2) - accepted_last;
+    middle = (fill_before_last - 2) / (per_event + 1);
+    first_hits = fill_before_last - 1 - middle * (per_event + 1);
+    events = middle + 2;
+    east_busy = 1'b1;
+    power_up();
+    write_step(0);
+    tag = 3;
+    for (int e = 0; e < events; e++) begin
+      int hits;
+      hits = (e == 0) ? first_hits : per_event;
+      send_hit(0, 0, tag);
+      send_hit(0, 1, tag);
+      send_hit(5, 2, tag);
+      for (int h = 0; h < hits; h++) send_hit(1, h % 4, tag);
+      send_trigger(tag, number);
+      west_idle(6);
+      tag = (tag + 8) & 255;
+    end
+    #(2000);
+    spi_read(REG_HIT_REFUSED_COUNT, value);
+    if (value != per_event / 2) fail($sformatf("HIT_REFUSED_COUNT %0d with column 1 full, expected %0d", value, per_event / 2));
+    spi_read(REG_QUEUE, value);
+    if (value[4:0] != 0 || value[15:8] != events) fail($sformatf("QUEUE %04h with column 1 full, expected %02h00", value, events));
+    if (queue_full) begin
+      int base;
+      base = (tag - 8) & 255;
+      for (int k = 1; k <= 17; k++) begin
+        send_trigger(base + k, number);
+        first_numbers.push_back(number);
+      end
+      west_idle(4);
+      #(500);
+      spi_read(REG_QUEUE, value);
+      if (value[4:0] != 16 || value[15:8] != events + 17)
+        fail($sformatf("QUEUE %04h after 17 triggers behind a full FIFO, expected %02h10", value, events + 17));
+      spi_read(REG_TRIGGER_DROP_COUNT, value);
+      if (value != 1) fail($sformatf("TRIGGER_DROP_COUNT %0d after 17 triggers behind a full FIFO", value));
+      spi_read(REG_TRIGGER_COUNT, value);
+      if (value != events + 16) fail($sformatf("TRIGGER_COUNT %0d, expected %0d", value, events + 16));
+      // now moves past the queued tags by more than 120 crossings
+      for (int k = 0; k < 40; k++) send_hit(4 + (k % 4), (k / 4) % 4, base + 18 + 4 * k);
+      west_idle(4);
+      #(1000);
+    end
+    if (headers_seen > 0 || east_words_seen > 0) fail($sformatf("%0d east words left while east_busy was held", east_words_seen));
+    drop_busy();
+    fork
+      begin
+        for (int k = 0; k < 6; k++) begin
+          #(2000 + ($urandom % 997));
+          raise_busy();
+          #(400 + ($urandom % 300));
+          drop_busy();
+        end
+      end
+    join
+    wait_drain(600.0, 80000.0);
+    if (max_bytes_after_busy == 0) fail("no byte seen after east_busy rose");
+    $display("fifo: at most %0d bytes after east_busy rose", max_bytes_after_busy);
+    check_all_counters();
+    // traffic after the FIFO has drained, tags going on from the last ones
+    write_step(22216);
+    set_crossing(last_hit_tag + 4);
+    traffic_run(100);
+    west_idle(4);
+    wait_drain(500.0, 20000.0);
+    check_all_counters();
+  endtask
+
+  // late hits behind a queued trigger: either outcome
+  task automatic run_late_hits();
+    int number;
+    int tag;
+    power_up();
+    write_step(0);
+    tag = 5;
+    for (int round = 0; round < 8; round++) begin
+      send_hit(6, round % 4, tag + 1);
+      for (int h = 0; h < 12; h++) send_hit(round % 2 ? 2 : 0, h % 4, tag);
+      for (int h = 0; h < 4; h++) send_hit(4, h, tag);
+      send_trigger(tag, number);
+      west_idle(round % 3);
+      send_trigger(tag + 1, number);
+      for (int h = 0; h < 3 + round % 2; h++) send_hit(3, (h + round) % 4, tag + 1);
+      send_hit(7, round % 4, tag + 1);
+      west_idle(12);
+      tag = (tag + 12) & 255;
+    end
+    west_idle(4);
+    wait_drain(500.0, 20000.0);
+    check_all_counters();
+  endtask
+
+  // early frame strobes and malformed words
+  task automatic run_cut_words();
+    int number;
+    int tag;
+    power_up();
+    write_step(0);
+    tag = 10;
+    for (int round = 0; round < 12; round++) begin
+      int bytes;
+      bytes = 1 + round % 3;
+      send_hit(2, 1, tag);
+      send_cut({2'b01, 3'd2, 2'd2, 1'b0, 8'(tag), 16'h7777}, bytes);
+      send_hit(2, 3, tag);
+      send_malformed(0, tag);
+      send_malformed(1, tag);
+      send_idle_word();
+      send_cut({2'b10, 6'h0, 8'(tag), 16'h0}, 1 + (round + 1) % 3);
+      send_hit(6, 0, tag);
+      if (round % 4 == 3) begin
+        send_cut({2'b01, 3'd6, 2'd1, 1'b0, 8'(tag), 16'h1111}, 3);
+        send_cut({2'b01, 3'd6, 2'd1, 1'b0, 8'(tag), 16'h2222}, 2);
+      end
+      send_trigger(tag, number);
+      west_idle(2 + round % 3);
+      tag = (tag + 10) & 255;
+    end
+    west_idle(4);
+    wait_drain(500.0, 20000.0);
+    check_all_counters();
+    spi_write(REG_CUT_COUNT, 0);
+    spi_write(REG_MALFORMED_COUNT, 0);
+    expect_reg(REG_CUT_COUNT, 0, "CUT_COUNT after a write");
+    expect_reg(REG_MALFORMED_COUNT, 0, "MALFORMED_COUNT after a write");
+  endtask
+
+  // BIST between two bursts, traffic kept up during BIST
+  task automatic run_bist();
+    int value;
+    real t_rise;
+    power_up();
+    traffic_run(150);
+    west_idle(2);
+    wait_drain(400.0, 10000.0);
+    check_all_counters();
+    traffic_on = 1'b1;
+    traffic_triggers = 1'b0;
+    fork
+      background();
+    join_none
+    #(300);
+    t_rise = $realtime;
+    never_lo.push_back(t_rise + 2.0 * period);
+    never_hi.push_back(NEVER);
+    maybe_lo.push_back(t_rise - 50.0);
+    maybe_hi.push_back(t_rise + 2.0 * period);
+    fork
+      begin
+        #(2.0 * period);
+        discard_until = t_rise + 12.0 * period;
+        model.epoch_start(NEVER, 1'b0);
+        #(12.0 * period);
+        hold_low = 1'b1;
+      end
+    join_none
+    test_bist_en = 1'b1;
+    #(2000);
+    spi_read(REG_STATUS, value);
+    if (value[2] != 1'b1 || value[3] != 1'b1) fail($sformatf("STATUS %04h during BIST, expected running and event path in reset", value));
+    for (int k = 0; k < 800 && test_bist_done !== 1'b1; k++) #(100);
+    if (test_bist_done !== 1'b1) fail("test_bist_done did not rise within 80 us");
+    $display("bist: done after %0.0f ns", $realtime - t_rise);
+    if (test_bist_fail !== 1'b0) fail("test_bist_fail high after BIST");
+    expect_reg(REG_BIST_FAIL, 0, "BIST_FAIL");
+    spi_read(REG_STATUS, value);
+    if (value[2:0] != 3'b001) fail($sformatf("STATUS %04h after BIST, expected done without fail", value));
+    traffic_on = 1'b0;
+    #(200);
+    test_bist_en = 1'b0;
+    never_hi[never_hi.size() - 1] = $realtime;
+    maybe_lo.push_back($realtime);
+    maybe_hi.push_back($realtime + 12.0 * period + 8 * 2 * WEST_HALF);
+    hold_low = 1'b0;
+    discard_until = $realtime + 12.0 * period;
+    #(12.0 * period);
+    model.restart_clock($realtime - 8.0 * period);
+    restart_crossings();
+    #(200);
+    if (test_bist_done !== 1'b1 || test_bist_fail !== 1'b0) fail("BIST results did not hold after test_bist_en fell");
+    traffic_triggers = 1'b1;
+    traffic_run(150);
+    west_idle(2);
+    wait_drain(400.0, 10000.0);
+    check_all_counters();
+    expect_reg(REG_BIST_FAIL, 0, "BIST_FAIL after traffic");
+  endtask
+
+  // resets alone and together in mid-traffic, swept across a west word and an SPI transfer
+  task automatic run_resets();
+    int value;
+    power_up();
+    traffic_on = 1'b1;
+    traffic_triggers = 1'b1;
+    fork
+      background();
+    join_none
+    #(1500);
+
+    // chip reset swept over the four west cycles of a word, an access in the first cycle after
+    for (int k = 0; k < 4; k++) begin
+      traffic_triggers = 1'b0;
+      #(300);
+      @(posedge west_clk);
+      #(k * 10 + ($urandom % 9));
+      traffic_tag_offset = 14;
+      chip_reset(CHIP_RESET_NS);
+      @(negedge core_clk);
+      fork
+        expect_reg(REG_ID, 16'hB1EC, "ID right after chip reset");
+        begin
+          #(300);
+          traffic_tag_offset = 0;
+          traffic_triggers = 1'b1;
+        end
+      join
+      #(1200 + ($urandom % 400));
+    end
+
+    // link reset alone: words taken in meanwhile never appear
+    traffic_triggers = 1'b0;
+    #(200);
+    traffic_tag_offset = 16;
+    write_control(1, 0);
+    write_control(0, 1);
+    traffic_tag_offset = 0;
+    expect_reg(REG_CONTROL, 0, "CONTROL after the link reset");
+    traffic_triggers = 1'b1;
+    #(1500);
+
+    // event-path reset alone, its edges swept over a west word
+    for (int k = 0; k < 4; k++) begin
+      traffic_triggers = 1'b0;
+      #(200);
+      @(posedge west_clk);
+      #(k * 10 + ($urandom % 9));
+      traffic_tag_offset = 16;
+      write_control(2, 0);
+      #(k * 10);
+      write_control(0, 2);
+      traffic_tag_offset = 0;
+      spi_read(REG_TRIGGER_COUNT, value);
+      #(300);
+      traffic_triggers = 1'b1;
+      #(1500);
+    end
+
+    // both, then the chip reset while both are held
+    traffic_triggers = 1'b0;
+    #(200);
+    traffic_tag_offset = 16;
+    write_control(3, 0);
+    write_control(0, 3);
+    write_control(3, 0);
+    chip_reset(CHIP_RESET_NS);
+    hold_low = 1'b0;
+    never_hi[never_hi.size() - 2] = $realtime;
+    @(negedge core_clk);
+    expect_reg(REG_CONTROL, 0, "CONTROL after chip reset");
+    traffic_tag_offset = 0;
+    #(300);
+    traffic_triggers = 1'b1;
+    #(1500);
+
+    // SPI reset by spi_cs_n during traffic: the event path runs on
+    for (int cut = 2; cut < 24; cut += 7) begin
+      int unused;
+      spi_transfer(1'b0, REG_WINDOW, 16'h44, unused, cut);
+      expect_reg(REG_WINDOW, 8, "WINDOW after a cut write");
+    end
+    traffic_triggers = 1'b0;
+    #(300);
+    traffic_on = 1'b0;
+    #(100);
+    west_idle(2);
+    wait_drain(500.0, 20000.0);
+    check_all_counters();
+  endtask
+
+  // scan shift under the tester protocol, then back to func mode
+  task automatic run_shift();
+    int number;
+    power_up();
+    rst_n = 1'b0;
+    #(50);
+    test_mode = 1'b1;
+    #(50);
+    mon_on = 1'b0;
+    core_run = 1'b0;
+    #(60);
+    core_half = 12.5;
+    rst_n = 1'b1;
+    #(60);
+    test_scan_en = 1'b1;
+    #(60);
+    fork
+      begin
+        #(45);
+        forever begin
+          west_data = 8'($urandom);
+          #(50);
+        end
+      end
+      begin
+        core_run = 1'b1;
+        #(4000);
+        wait (core_clk == 1'b0);
+        core_run = 1'b0;
+      end
+    join_any
+    disable fork;
+    #(60);
+    test_scan_en = 1'b0;
+    #(60);
+    core_run = 1'b1;
+    #(25);
+    core_run = 1'b0;
+    #(60);
+    rst_n = 1'b0;
+    #(50);
+    test_mode = 1'b0;
+    core_half = period / 2.0;
+    core_run = 1'b1;
+    west_frame = 1'b0;
+    model.epoch_start(NEVER, 1'b1);
+    #(CHIP_RESET_NS);
+    rst_n = 1'b1;
+    model.restart_clock($realtime + 2.0 * period);
+    restart_crossings();
+    discard_until = $realtime + 4.0 * period;
+    #(4 * period);
+    mon_on = 1'b1;
+    expect_reg(REG_ID, 16'hB1EC, "ID after shift");
+    traffic_run(100);
+    west_idle(2);
+    wait_drain(400.0, 10000.0);
+    check_all_counters();
+  endtask
+
+  initial begin
+    real watchdog_ns;
+    if ($value$plusargs("period_ns=%f", period)) core_half = period / 2.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new(period);
+    void'($value$plusargs("verbose=%d", model.verbose));
+    watchdog_ns = 400000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL: watchdog after %0.0f ns in %s", watchdog_ns, test_name);
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "expiry": run_expiry();
+      "spi": run_spi();
+      "fifo_full": run_fifo(1'b0);
+      "queue_full": run_fifo(1'b1);
+      "late_hits": run_late_hits();
+      "cut_words": run_cut_words();
+      "bist": run_bist();
+      "resets": run_resets();
+      "shift": run_shift();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    model.finish($realtime);
+    if (model.unserved() != 0) fail($sformatf("%0d triggers without an event", model.unserved()));
+    if (ev_words.size() != 0 && !test_mode) fail("an event was still open at the end");
+    errors += model.errors;
+    $display("%s: %0d events, %0d hits checked, %0d west words, %0d errors", test_name, model.events_checked, model.hits_checked, west_words, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
