@@ -10,7 +10,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: constraints synth floorplan place floorplan-check picture placed-odb ci bench model
+.PHONY: constraints synth floorplan place cts groute floorplan-check picture placed-odb ci bench model
 
 # The flow reads a copy of the SDC in the results folder, and the SDC sources its companions from its own folder.
 constraints:
@@ -25,6 +25,13 @@ floorplan: constraints
 
 place: constraints
 	$(ORFS) 3_3_place_gp
+
+# Scan stitching, repair and detailed placement ahead of the clock tree
+cts: constraints
+	$(ORFS) cts SKIP_REPORT_METRICS=1
+
+groute: constraints
+	$(ORFS) grt SKIP_REPORT_METRICS=1
 
 floorplan-check: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl

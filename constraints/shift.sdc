@@ -40,8 +40,9 @@ set tester_outputs [get_ports {east_data* east_frame spi_miso test_bist_done tes
 # them at its next pulse.
 set_input_delay -clock shift_clk3 -max 7.5 $tester_inputs
 set_input_delay -clock shift_clk3 -min 0.0 $tester_inputs
-# Outputs are strobed at 45 ns as well, 5 ns before the next group 0 pulse.
-set_output_delay -clock shift_clk0 -max 5.0 $tester_outputs
+# Outputs are strobed at 49 ns, 1 ns before the next group 0 pulse, because chains 6 and 7 shift at 37.5 ns and
+# their pad alone takes about 4.6 ns into 10 pF.
+set_output_delay -clock shift_clk0 -max 1.0 $tester_outputs
 set_output_delay -clock shift_clk0 -min 0.0 $tester_outputs
 
 source $constraints/asynchronous.tcl

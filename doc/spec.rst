@@ -225,8 +225,13 @@ phase with that of the last end marker it wrote and serves a trigger whose
 phase is new. The head leaves the queue when all eight columns report its
 phase as done, and only then is the next one broadcast. The phase is compared
 rather than the number because two consecutive queue entries carry the same
-number when exactly 255 triggers were dropped between them. Each queue entry is marked stale, and stays stale, once
-``d(now, tag) > 120``.
+number when exactly 255 triggers were dropped between them.
+
+Each queue entry is marked stale, and stays stale, once ``d(now, tag) > 120``.
+The queue judges this from the current ``now``, while the regions see ``now``
+three cycles later through ``trig_bcast`` and the column copy register, so the
+stale bit of a trigger reaches a column no later than the age rule drops its
+hits there.
 
 Column and token
 ----------------
@@ -511,8 +516,10 @@ Tester protocol:
 * ``core_clk`` is stopped low for at least 25 ns on each side of every change
   of ``test_scan_en``.
 * Load and unload: ``test_scan_en`` high, two ``core_clk`` periods of 25 ns per
-  shift cycle. Scan inputs change 45 ns into a shift cycle and scan outputs are
-  read at the same time.
+  shift cycle. Scan inputs change 45 ns into a shift cycle. Scan outputs are
+  read 49 ns into it, because chains 6 and 7 shift at 37.5 ns and an output pad
+  takes about 4.6 ns into 10 pF, while chains 0 and 1 change again only after
+  the next cycle starts.
 * Capture: ``test_scan_en`` low, then one or more ``core_clk`` pulses.
 
 Memory BIST

@@ -20,19 +20,24 @@ pipeline_six_words = builder_pipeline FIFO_WORDS=3 WORDS=6
 pipeline_read_limit_three = builder_pipeline FIFO_WORDS=3 WORDS=6 READ_LIMIT=3
 pipeline_back_to_back = builder_pipeline FIFO_WORDS=3 WORDS=3 POP_BACK_TO_BACK=true
 
-RUNS = aliasing_number aliasing_parity idle_header_open idle_header_guarded \
-       stale_queue_only stale_at_column protocol_two_hits \
-       pipeline pipeline_six_words pipeline_read_limit_three pipeline_back_to_back
+# Rules as the design has them, which must pass
+RUNS = aliasing_parity idle_header_guarded stale_at_column protocol_two_hits \
+       pipeline pipeline_six_words
 
-.PHONY: model summary clean $(RUNS)
+# Rules that the design does not use, each of which must give a counterexample
+COUNTER_RUNS = aliasing_number idle_header_open stale_queue_only \
+               pipeline_read_limit_three pipeline_back_to_back
+
+.PHONY: model summary clean $(RUNS) $(COUNTER_RUNS)
 .SECONDARY:
 
-model: $(RUNS:%=$(BUILD)/%.verdict)
+model: $(RUNS:%=$(BUILD)/%.verdict) $(COUNTER_RUNS:%=$(BUILD)/%.counterexample)
 
 # One thread keeps the search breadth first, so counterexamples are shortest
 $(BUILD)/protocol_two_hits.c: THREADS = 2
 
 $(RUNS): %: $(BUILD)/%.verdict
+$(COUNTER_RUNS): %: $(BUILD)/%.counterexample
 
 .SECONDEXPANSION:
 
@@ -66,8 +71,20 @@ $(BUILD)/%.verdict: $(BUILD)/%
 	  echo "$*: FAIL, $$message, $$result" | tee $(BUILD)/$*.failed; rm -f $@; exit 1; \
 	fi
 
+# A counterexample is an error found before the time limit
+$(BUILD)/%.counterexample: $(BUILD)/%
+	@timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	message=`grep -E "failed|violated|undefined value" $(BUILD)/$*.log | head -1`; \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ -n "$$message" ]; then \
+	  echo "$*: counterexample as expected, $$message" | tee $@; rm -f $(BUILD)/$*.failed; \
+	elif [ $$status -eq 124 ]; then \
+	  echo "$*: FAIL, timed out after $(LIMIT) s" | tee $(BUILD)/$*.failed; rm -f $@; exit 1; \
+	else \
+	  echo "$*: FAIL, no counterexample found" | tee $(BUILD)/$*.failed; rm -f $@; exit 1; \
+	fi
+
 summary:
-	@cat $(wildcard $(BUILD)/*.verdict $(BUILD)/*.failed) 2>/dev/null | sort
+	@cat $(wildcard $(BUILD)/*.verdict $(BUILD)/*.counterexample $(BUILD)/*.failed) 2>/dev/null | sort
 
 clean:
 	rm -rf $(BUILD)

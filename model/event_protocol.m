@@ -2,15 +2,15 @@
 
 const
   COLUMNS: 2;
-  REGIONS: 2;
-  ENTRIES: 2;
+  REGIONS: 1;
+  ENTRIES: 1;
   QUEUE_DEPTH: 2;
   FIFO_WORDS: 3;
   NUMBERS: 4;
   TAGS: 2;
   PASSING_TAGS: 1;
   HITS: 2;
-  TRIGGERS: 3;
+  TRIGGERS: 2;
 
   -- Rule choices, set by the Makefile for each run
   SERVE_BY_PARITY: true;

@@ -1,20 +1,15 @@
-include = "signoff/bluffton.limits.toml"
+include = ["signoff/bluffton.limits.toml", "signoff/activity_$activity.toml"]
 name = "bluffton-$activity"
 design = "design.json"
 
-# Power variants: -D activity=shift -D bench_run=shift, or -D activity=bist -D bench_run=bist
+# Power variants: -D activity=shift or -D activity=bist
 [vars]
 activity = "func"
-bench_run = "workload"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/bluffton/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/bluffton/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/bluffton/base/6_final.gds"
-
-[power]
-workload = "test=$bench_run"
-mode = "$activity"
 
 # Modes
 [[mode]]
@@ -53,13 +48,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # Port budgets beyond the specification's
-# The tester changes inputs and strobes outputs 45 ns into each 50 ns shift cycle, 7.5 ns after the group 3 pulse
-# and 5 ns before the next group 0 pulse; in capture that is 5 ns before a rising core_clk edge.
+# In shift the tester changes inputs 45 ns into each 50 ns cycle, 7.5 ns after the group 3 pulse, and strobes
+# outputs at 49 ns, 1 ns before the next group 0 pulse. In capture both happen 5 ns before a rising core_clk edge.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 7.5]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "*"

@@ -786,7 +786,9 @@ module bluffton_tb;
     int first_hits;
     int middle;
     int first_numbers[$];
-    // column 1 fills with full regions per event; the last event finds room for half of its hits
+    int fill_column;
+    // one column fills with full regions per event; the last event finds room for half of its hits
+    fill_column = queue_full ? 7 : 1;
     per_event = 4 * LB_DEPTH;
     accepted_last = per_event - per_event / 2;
     fill_before_last = (FIFO_WORDS - 2) - accepted_last;
@@ -803,16 +805,16 @@ module bluffton_tb;
       send_hit(0, 0, tag);
       send_hit(0, 1, tag);
       send_hit(5, 2, tag);
-      for (int h = 0; h < hits; h++) send_hit(1, h % 4, tag);
+      for (int h = 0; h < hits; h++) send_hit(fill_column, h % 4, tag);
       send_trigger(tag, number);
       west_idle(6);
       tag = (tag + 8) & 255;
     end
     #(2000);
     spi_read(REG_HIT_REFUSED_COUNT, value);
-    if (value != per_event / 2) fail($sformatf("HIT_REFUSED_COUNT %0d with column 1 full, expected %0d", value, per_event / 2));
+    if (value != per_event / 2) fail($sformatf("HIT_REFUSED_COUNT %0d with column %0d full, expected %0d", value, fill_column, per_event / 2));
     spi_read(REG_QUEUE, value);
-    if (value[4:0] != 0 || value[15:8] != events) fail($sformatf("QUEUE %04h with column 1 full, expected %02h00", value, events));
+    if (value[4:0] != 0 || value[15:8] != events) fail($sformatf("QUEUE %04h with column %0d full, expected %02h00", value, fill_column, events));
     if (queue_full) begin
       int base;
       base = (tag - 8) & 255;
@@ -829,6 +831,9 @@ module bluffton_tb;
       if (value != 1) fail($sformatf("TRIGGER_DROP_COUNT %0d after 17 triggers behind a full FIFO", value));
       spi_read(REG_TRIGGER_COUNT, value);
       if (value != events + 16) fail($sformatf("TRIGGER_COUNT %0d, expected %0d", value, events + 16));
+      // 254 more drops make 255 in a row, so the first trigger after the drain repeats the last accepted number
+      for (int k = 0; k < 254; k++) send_trigger(base + 18, number);
+      west_idle(4);
       // now moves past the queued tags by more than 120 crossings
       for (int k = 0; k < 40; k++) send_hit(4 + (k % 4), (k / 4) % 4, base + 18 + 4 * k);
       west_idle(4);
@@ -916,6 +921,18 @@ module bluffton_tb;
     spi_write(REG_MALFORMED_COUNT, 0);
     expect_reg(REG_CUT_COUNT, 0, "CUT_COUNT after a write");
     expect_reg(REG_MALFORMED_COUNT, 0, "MALFORMED_COUNT after a write");
+
+    // every region of every column filled to LB_DEPTH, one hit more lost, then all read out
+    tag = (tag + 10) & 255;
+    for (int column = 0; column < 8; column++) begin
+      for (int region = 0; region < 4; region++) begin
+        for (int h = 0; h <= LB_DEPTH; h++) send_hit(column, region, tag);
+      end
+    end
+    send_trigger(tag, number);
+    west_idle(4);
+    wait_drain(500.0, 40000.0);
+    check_all_counters();
   endtask
 
   // BIST between two bursts, traffic kept up during BIST

@@ -1,0 +1,4 @@
+# March C- on all eight SRAMs
+[power]
+workload = "test=bist"
+mode = "bist"

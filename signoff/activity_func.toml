@@ -1,0 +1,4 @@
+# Functional activity: the sustained workload
+[power]
+workload = "test=workload"
+mode = "func"

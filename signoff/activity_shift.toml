@@ -1,0 +1,4 @@
+# Staggered shift at the tester's rate
+[power]
+workload = "test=shift"
+mode = "shift"
