@@ -101,3 +101,4 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slack_report.tcl

@@ -14,8 +14,5 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
+source [file join [file dirname [info script]] slack_report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]

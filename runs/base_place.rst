@@ -108,10 +108,6 @@ exit status 1:
    FAIL MAX_ROUTING_LAYER is TopMetal1, not Metal5
    Floorplan check failed: 2 findings.
 
-On the stand-in, where the check reads the channel from the placed macros, the
-same settings also gave four findings of the form ``SRAM 1 stands at y
-1394.88 um, not 1414.88 um``.
-
 The constraint check reads the SDC again and fails on any object that is not
 found. Reading a copy of ``func.sdc`` with an added ``set_input_delay`` on a
 port ``west_strobe`` gave ``[WARNING STA-0366] port 'west_strobe' not found.``,

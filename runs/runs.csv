@@ -1,3 +1,6 @@
 run,netlist,constraints,last_stage,result,cells,logic_cells_without_buffers,buffers,logic_area_um2,first_floorplan_utilization_pct,placed_utilization_pct,setup_wns_ns,hold_wns_ns,runtime_min,record
 base_synth,rtl as of the first unit bodies,constraints/func.sdc,synthesis,pass,41670,33391,8199,573595,,,,,0.9,base_synth.rst
 base_place,rtl as of the first unit bodies,constraints/func.sdc,global placement,fail: 19 unconstrained endpoints,39052,34744,4228,679883,52.9,58.8,-0.27,-0.42,5.4,base_place.rst
+synth_lb3,rtl at 7c32e67 with LB_DEPTH 3,constraints/func.sdc,synthesis,pass: cell count only,34056,27288,6688,,,,,,0.9,synth_lb.rst
+synth_lb4,rtl at 7c32e67 with LB_DEPTH 4,constraints/func.sdc,synthesis,pass: LB_DEPTH 4 kept,40664,32731,7853,,,,,,0.9,synth_lb.rst
+place_lb4,synth_lb4,constraints/func.sdc,global placement,pass: all placement checks,,,,,52.5,57,-0.31,,5.0,place_lb4.rst
