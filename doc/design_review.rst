@@ -7,7 +7,8 @@ shown with a failing case and the plan was changed to fix it. No fix eases a
 requirement. Findings DR-1 to DR-17 come from the review of the architecture
 and DR-18 to DR-20 from a second reading of the plan. The last column names
 the bench run (``test=NAME`` in ``design.json``) or sign-off run that covers the
-finding. Test plan details are in ``testplan.rst``.
+finding. DR-21 was found by the protocol model (``model.rst``) and changed the
+specification in the same way. Test plan details are in ``testplan.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +119,8 @@ finding. Test plan details are in ``testplan.rst``.
      - The event-path reset, and BIST with it, did not reset ``west_rx`` and the west FIFO, so eight words taken in during the reset were processed afterwards, with hits up to 44 us old.
      - The link reset follows the event-path reset. The core side of the FIFO is released first, then ``west_rx``, which waits for the next frame strobe.
      - ``test=resets``, ``test=bist``
+   * - DR-21
+     - moderate
+     - Columns that take a trigger as new when its number differs from their last end marker miss a trigger whose number repeats, which happens after exactly 255 drops in a row. The queue then retires it with no event.
+     - A serve phase that flips with every retired head is compared instead of the number.
+     - model runs ``aliasing_number`` and ``aliasing_parity``, ``test=queue_full``

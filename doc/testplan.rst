@@ -62,12 +62,14 @@ counted an error.
        five bytes after each rise of ``east_busy``
      - DR-7
    * - ``queue_full``
-     - as ``fifo_full``, then 17 triggers behind the full FIFO and hits that
-       move the crossing counter 120 crossings past them
+     - as ``fifo_full`` with column 7 filling, then 17 triggers behind the full
+       FIFO, 254 more dropped so that 255 fall in a row, and hits that move the
+       crossing counter 120 crossings past them
      - ``QUEUE`` 16 outstanding, ``TRIGGER_DROP_COUNT`` 1, the gap in the
        trailer numbers, stale events empty with every column flagged (the held
-       head flagged in column 1 only)
-     - DR-8, DR-19
+       head flagged in the filling column only), and an event for the first
+       trigger after the drain, whose number repeats the last accepted one
+     - DR-8, DR-19, DR-21
    * - ``late_hits``
      - a trigger queued behind one with many hits, followed in the stream by
        hits with its tag
@@ -78,7 +80,9 @@ counted an error.
      - frame strobes after one, two and three bytes of hit and trigger words,
        malformed words of type 11 and hits with bit 24 set, idle words
      - ``CUT_COUNT``, ``MALFORMED_COUNT``, no padded word or extra trigger number
-       in any event, counters cleared by a write
+       in any event, counters cleared by a write; then every region of every
+       column filled to ``LB_DEPTH`` and one hit more, read out by one trigger,
+       with ``HIT_LOST_COUNT`` at 32
      - DR-13
    * - ``bist``
      - ``test_bist_en`` between two bursts of traffic, with hits sent during BIST
@@ -101,3 +105,40 @@ counted an error.
      - the chip works again after the shift (ID, events, counters); activity
        for shift power
      - DR-5 protocol
+
+Mutants
+-------
+
+The sign-off mutant check (30 mutants over all modules and 20 more in control
+logic) passes on this bench. The survivors of the last draw and the reason no
+run catches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``stagger_phase`` inverted in the even-phase enable (``clock_reset``)
+     - only the order of the shift pulses changes, and the RTL has no chains to
+       show it; the scan shift simulation on the netlist is to catch it
+   * - scan-out mux 0 select stuck at 0 (``test_ctrl``)
+     - in the RTL the chain ends are tied low, so ``east_data[0]`` in test mode
+       carries no chain data to compare
+   * - group 1 shift clock stuck high at its group mux (``clock_mux``)
+     - as above, shift behaviour is seen only with chains
+   * - refused count of the end marker, bits 0 and 2 (``column``)
+     - the builder does not copy the end marker's refused count into the
+       trailer, so no port shows it; ``HIT_REFUSED_COUNT`` counts the same hits
+       through its own pulse
+   * - write pointer bit 7 stuck at 0 in column 4 (``column_fifo``)
+     - no run writes more than 128 words into column 4's FIFO
+   * - bit 5 of the quiet-cycle counter inverted (``word_decode``)
+     - it moves the start of the crossing counter's free run by 32 cycles, which
+       the age tolerance of ``test=expiry`` absorbs
+
+The refused count in the end marker is logic that no port reads, which the
+design should either carry into the trailer or drop.
+
+The 255-drop case of ``test=queue_full`` was run once on the RTL with the
+number compare that the serve phase replaced. It failed as it should, with
+``MODEL ERROR: no event for trigger number 46 tag 191``.

@@ -27,18 +27,18 @@ open in `signoff/pending`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at the slow corner | placed: see `runs/place_lb4.rst`; no routed timing yet | `place_lb4` |
+| Core clock | 118 MHz (8.474 ns) at the slow corner | placed, ideal clocks: core_clk +0.10 ns, east outputs -0.31 ns (3.7% of the period); no routed timing yet | `place_lb4` |
 | Hold at the fast corner | met | not measured before the clock tree | none |
 | West link throughput | 211 words per 1,000 core cycles | 211.85 | bench `test=workload` |
 | Hits lost at rated occupancy | 0 | 0 | bench `test=workload` |
 | Trigger latency, empty queues | at most 14 core cycles | 10 | bench `test=latency` |
 | Standard cells | about 31,000 | 32,731 logic cells, 40,584 with buffers and ties (`LB_DEPTH` 4) | `synth_lb4` |
-| Starting utilization | 53% | 52.9% | `place_lb4` |
+| Starting utilization | 53% | 52.5% | `place_lb4` |
 | Signal layers | Metal1 to Metal5 | `MAX_ROUTING_LAYER` Metal5, checked | `place_lb4` |
 | Scan groups | no group over 30%, chains within 5% | chains not stitched yet | none |
 | Static IR drop | 2% per rail at 1.25 times each mode's power | not run | none |
 | Hold buffers | under 8% of cell area | not run | none |
-| Sign-off | SIGNOFF PASS in func and shift | lock, design and bench pass; the rest is open | CI |
+| Sign-off | SIGNOFF PASS in func and shift | lock, design, bench and mutants pass, and the early run on the placed database passes lock, sdc, constrained and exceptions; the rest is open | CI |
 
 ## Layout of the repository
 
@@ -70,7 +70,7 @@ the protocol models.
 | `make synth`, `make place` | the flow up to synthesis or global placement in `build/flow` |
 | `make floorplan-check` | utilization, keep-outs, pad sides, macro orientation, layers and core height of the placed design |
 | `make picture` | `runs/placed.png` from the placed database |
-| `make model` | the Murphi models, outside CI |
+| `make model` | the Murphi models, outside CI: the design's rules must pass and the rejected rules must give counterexamples (`doc/model.rst`) |
 
 `build/` is the build folder and is not part of the repository.
 
