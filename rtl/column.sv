@@ -1,6 +1,6 @@
 // One core column: four regions, the token and the column FIFO. A trigger
-// whose number differs from that of the last end marker is served while two
-// FIFO words are free. Each cycle of service the lowest region with a match is
+// whose serve phase differs from that of the last end marker is served while
+// two FIFO words are free. Each cycle of service the lowest region with a match is
 // granted and its hit is written, or the end marker when no region matches.
 module column #(
   parameter int LB_DEPTH = 4

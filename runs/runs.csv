@@ -4,4 +4,4 @@ base_place,rtl as of the first unit bodies,constraints/func.sdc,global placement
 synth_lb3,rtl at 7c32e67 with LB_DEPTH 3,constraints/func.sdc,synthesis,pass: cell count only,34056,27288,6688,,,,,,0.9,synth_lb.rst
 synth_lb4,rtl at 7c32e67 with LB_DEPTH 4,constraints/func.sdc,synthesis,pass: LB_DEPTH 4 kept,40664,32731,7853,,,,,,0.9,synth_lb.rst
 place_lb4,synth_lb4,constraints/func.sdc,global placement,pass: all placement checks,,,,,52.5,57,-0.31,,5.0,place_lb4.rst
-alias_check,place_lb4 RTL with the number compare of f8f2cdf,none,bench,fail as intended: test=queue_full finds no event for trigger 46,,,,,,,,,2.0,place_lb4.rst
+alias_check,place_lb4 RTL with the number compare of f8f2cdf,none,bench,fail as intended: test=queue_full finds no event for trigger 46,,,,,,,,,2.0,
