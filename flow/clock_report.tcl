@@ -3,6 +3,7 @@
 # pass other clocks outside test mode, so their trees are left out.
 set block [ord::get_db_block]
 set sink_pins {CLK A_CLK A_BIST_CLK}
+# Pin arrivals are read only once timing is up to date.
 report_worst_slack -max
 
 set lines {}

@@ -1,6 +1,5 @@
 # Scan chains
-# Eight chains, two to each clock group. Runs after global placement, so that groups and chains follow the
-# cells' locations.
+# This runs after global placement, so that groups and chains follow the cells' locations.
 set block [ord::get_db_block]
 set chains_per_group 2
 set band_width [ord::microns_to_dbu 40]
@@ -284,8 +283,6 @@ for { set group 0 } { $group < 4 } { incr group } {
 }
 
 # Scan enable
-# The pad's core side takes a buffer, since the resizer leaves nets driven by a pad alone. Its case
-# analysis is lifted for the following repair, so that the enable gets a buffer tree.
 set scan_enable [[[$block findInst u_pad_test_scan_en] findITerm p2c] getNet]
 set old_enables {}
 foreach inst $flops {
@@ -397,6 +394,8 @@ if { $failures > 0 } {
 }
 
 # Scan enable tree
+# The pad's core side takes a buffer, since the resizer leaves nets driven by a pad alone. Its case
+# analysis is lifted for the following repair, so that the enable gets a buffer tree.
 set pad_pin [[[$block findInst u_pad_test_scan_en] findITerm p2c] getBBox]
 set inset [ord::microns_to_dbu 10]
 set buffer_x [expr { min(max([$pad_pin xCenter], [$core xMin] + $inset), [$core xMax] - $inset) }]

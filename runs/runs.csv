@@ -5,3 +5,6 @@ synth_lb3,rtl at 7c32e67 with LB_DEPTH 3,constraints/func.sdc,synthesis,pass: ce
 synth_lb4,rtl at 7c32e67 with LB_DEPTH 4,constraints/func.sdc,synthesis,pass: LB_DEPTH 4 kept,40664,32731,7853,,,,,,0.9,synth_lb.rst
 place_lb4,synth_lb4,constraints/func.sdc,global placement,pass: all placement checks,,,,,52.5,57,-0.31,,5.0,place_lb4.rst
 alias_check,place_lb4 RTL with the number compare of f8f2cdf,none,bench,fail as intended: test=queue_full finds no event for trigger 46,,,,,,,,,2.0,
+scan_stitch,place_lb4,constraints/func.sdc,scan stitching,pass: 8 chains of 819 flops in 4 groups of 25.0 %,,,,,,,,,0.5,scan_stitch.rst
+cts_base,place_lb4,constraints/func.sdc,clock tree,fail: setup -1.26 ns on east_clk_div and hold -0.30 ns on east_clk ports,41093,33521,7572,788108,52.5,62.1,-1.26,-0.30,1.7,cts_base.rst
+groute_base,place_lb4,constraints/func.sdc,global route,fail: overflow 0 but setup -0.70 ns on the east link; no detailed route,41258,33521,7737,790915,52.5,62.2,-0.70,-0.37,6.6,groute_base.rst
