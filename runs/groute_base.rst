@@ -108,7 +108,8 @@ east clocks out of the two-corner hold repair; agree the BIST output budget, whi
 the constraints.
 
 Run time 6:34 and 1.2 GB peak: pin access 113 s, global route 18 s, repair_design 189 s,
-repair_timing 20 s. The database holds 41,258 cells, 7,737 of them buffers and delay cells,
+repair_timing 20 s. Repeated after ``make place`` had rebuilt an unchanged placement, it gave
+the same overflow and slack in 5:54. The database holds 41,258 cells, 7,737 of them buffers and delay cells,
 and 790,915 um2 of standard cells, 62.2 % of the core with the SRAMs.
 
 Not checked

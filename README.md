@@ -20,22 +20,26 @@ and east link pads.
 ## Status
 
 The design is not signed off. The RTL, the testbench, the constraints of the
-four modes and the flow through global placement exist at full size. Clock
-tree, routing, GDS and the sign-off runs that need a layout have not been run
-yet, so every layout, deck and timing check of the sign-off command stands
-open in `signoff/pending`.
+four modes and the flow through global placement exist at full size, and CI
+holds them there. First runs of scan stitching, the clock tree and global
+routing exist (`runs/scan_stitch.rst`, `runs/cts_base.rst`,
+`runs/groute_base.rst`): global routing has no overflow, but the east link and
+the BIST outputs miss setup and hold, so detailed routing has not been
+started. Routing, GDS and the sign-off runs that need a layout are still to
+come, and every layout, deck and timing check of the sign-off command stands
+open in `signoff/pending`. The RTL is not frozen.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock | 118 MHz (8.474 ns) at the slow corner | placed, ideal clocks: core_clk +0.10 ns, east outputs -0.31 ns (3.7% of the period); no routed timing yet | `place_lb4` |
-| Hold at the fast corner | met | not measured before the clock tree | none |
+| Hold at the fast corner | met | -0.37 ns after the first global route, two corners in one session | `groute_base` |
 | West link throughput | 211 words per 1,000 core cycles | 211.85 | bench `test=workload` |
 | Hits lost at rated occupancy | 0 | 0 | bench `test=workload` |
 | Trigger latency, empty queues | at most 14 core cycles | 10 | bench `test=latency` |
 | Standard cells | about 31,000 | 32,731 logic cells, 40,584 with buffers and ties (`LB_DEPTH` 4) | `synth_lb4` |
 | Starting utilization | 53% | 52.5% | `place_lb4` |
-| Signal layers | Metal1 to Metal5 | `MAX_ROUTING_LAYER` Metal5, checked | `place_lb4` |
-| Scan groups | no group over 30%, chains within 5% | chains not stitched yet | none |
+| Signal layers | Metal1 to Metal5 | `MAX_ROUTING_LAYER` Metal5, checked; global route on Metal2 to Metal5 with no overflow | `place_lb4`, `groute_base` |
+| Scan groups | no group over 30%, chains within 5% | 25.0% in every group, eight chains of 819 flops (first stitching, not yet simulated) | `scan_stitch` |
 | Static IR drop | 2% per rail at 1.25 times each mode's power | not run | none |
 | Hold buffers | under 8% of cell area | not run | none |
 | Sign-off | SIGNOFF PASS in func and shift | lock, design, bench and mutants pass, and the early run on the placed database passes lock, sdc, constrained and exceptions; the rest is open | CI |
@@ -68,6 +72,7 @@ the protocol models.
 | `make ci` | the test command: lock, design and bench through `signoff`, the flow through global placement with its checks, the floorplan target check, and `signoff run --early` on the placed database |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make synth`, `make place` | the flow up to synthesis or global placement in `build/flow` |
+| `make cts`, `make groute` | scan stitching and the clock tree, then global routing, outside CI |
 | `make floorplan-check` | utilization, keep-outs, pad sides, macro orientation, layers and core height of the placed design |
 | `make picture` | `runs/placed.png` from the placed database |
 | `make model` | the Murphi models, outside CI: the design's rules must pass and the rejected rules must give counterexamples (`doc/model.rst`) |
@@ -82,5 +87,6 @@ placement checks (`flow/place_checks.tcl`: constraints that match nothing,
 unconstrained endpoints, macro legality and unconnected supplies) and the
 floorplan target check (`scripts/check_floorplan.tcl`). The scan shift
 simulation, the BIST simulation on the final netlist, the four-state reset
-simulation, the hold-buffer share and the quadrant clock skew come with the
-routed design and do not exist yet.
+simulation and the hold-buffer share come with the routed design and do not
+exist yet. `flow/clock_report.tcl` reports the four quadrant trees after the
+clock tree (0.44 ns between their mean arrivals in `cts_base`).
