@@ -10,7 +10,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: constraints synth floorplan place cts groute floorplan-check picture placed-odb ci bench model
+.PHONY: constraints synth floorplan place cts groute route final floorplan-check picture placed-odb ci bench model
 
 # The flow reads a copy of the SDC in the results folder, and the SDC sources its companions from its own folder.
 constraints:
@@ -26,15 +26,49 @@ floorplan: constraints
 place: constraints
 	$(ORFS) 3_3_place_gp
 
-# Scan stitching, repair and detailed placement ahead of the clock tree
+# Scan stitching, repair and detailed placement ahead of the clock tree, then hold at the fast corner in each mode
+REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/corner_repair.tcl
+HOLD_MARGIN = 0.05
+
 cts: constraints
 	$(ORFS) cts SKIP_REPORT_METRICS=1
+	$(MAKE) $(RESULTS)/4_2_hold.done
 
-groute: constraints
+$(RESULTS)/4_2_hold.done: $(RESULTS)/4_1_cts.odb
+	for mode in func shift capture; do \
+	  $(REPAIR) CORNERS=fast RUN_LOG_NAME_STEM=4_2_hold_$$mode REPAIR_IN=4_cts.odb REPAIR_OUT=4_cts.odb \
+	    REPAIR_SDC=$(CURDIR)/constraints/$$mode.sdc REPAIR_CHECK=hold REPAIR_MARGIN=$(HOLD_MARGIN) || exit 1; \
+	done
+	touch $@
+
+groute: cts
 	$(ORFS) grt SKIP_REPORT_METRICS=1
+
+# Fillers, detailed routing and antenna repair
+route: groute
+	$(ORFS) route SKIP_REPORT_METRICS=1
+
+# Metal fill, extraction and the final reports, netlist and GDS
+final: route
+	$(ORFS) finish
 
 floorplan-check: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+# Hold-buffer share, quadrant trees and scan balance of the routed design, or of the stage that CHECK_ODB names
+layout-check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=layout_check NUM_CORES=4
+
+# Each fault planted in the loaded database must fail its row of the layout check.
+layout-check-faults:
+	missed=""; \
+	for fault in hold_share tree_skew tree_lost sram_clock flop_clock chain_skip chain_cut chain_balance group_share; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout_faults.tcl RUN_LOG_NAME_STEM=layout_fault_$$fault \
+	    CHECK_FAULT=$$fault NUM_CORES=4 || missed="$$missed $$fault"; \
+	done; \
+	test -z "$$missed" || { echo "Faults not caught:$$missed"; exit 1; }
+
+.PHONY: layout-check layout-check-faults
 
 placed-odb:
 	@echo $(RESULTS)/3_3_place_gp.odb

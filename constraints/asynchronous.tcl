@@ -1,7 +1,6 @@
 # Asynchronous inputs
 set asynchronous_inputs [get_ports {rst_n east_busy test_bist_en test_spare*}]
-# rst_n is asserted at once and released through reset synchronizers, or resets every flop directly in test mode;
 # east_busy, test_bist_en and the spare pads pass two-flop synchronizers. Bound them to 8 ns, under one core period.
-set_max_delay 8.0 -ignore_clock_latency -from $asynchronous_inputs
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {east_busy test_bist_en test_spare*}]
 # No hold check on the asynchronous inputs
 set_false_path -hold -from $asynchronous_inputs

@@ -19,11 +19,14 @@ source $constraints/ports.tcl
 # Tester
 set tester_inputs [get_ports {west_data* west_frame spi_mosi spi_cs_n}]
 set tester_outputs [get_ports {east_data* east_frame spi_miso test_bist_done test_bist_fail}]
-# As in shift, inputs change and outputs are strobed 5 ns before a rising core_clk edge.
+# Inputs change 5 ns before a rising core_clk edge, within 2.5 ns as in shift, and outputs are strobed then too.
 set_input_delay -clock core_clk -max 20.0 $tester_inputs
-set_input_delay -clock core_clk -min 0.0 $tester_inputs
+set_input_delay -clock core_clk -min 17.5 $tester_inputs
 set_output_delay -clock core_clk -max 5.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
 source $constraints/asynchronous.tcl
+# In test mode rst_n resets every flop directly. The tester changes it only while the clocks are stopped and starts
+# the next pattern a capture period later, so it is bounded to 20 ns.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 source $constraints/margins.tcl

@@ -53,8 +53,15 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 set bist_outputs [get_ports {test_bist_done test_bist_fail}]
 set_output_delay -clock core_clk -max 0.0 $bist_outputs
 set_output_delay -clock core_clk -min 0.0 $bist_outputs
+# The port registers change at most once per BIST run and hold for thousands of cycles, so the pins get two core
+# periods. The testbench fails any change of either output in two consecutive core cycles.
+set_multicycle_path -setup 2 -to $bist_outputs
+set_multicycle_path -hold 1 -to $bist_outputs
 
 source $constraints/asynchronous.tcl
+# rst_n is asserted at once and released through reset synchronizers, so it is bounded like the other asynchronous
+# inputs.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 
 # West link crossing
 # Gray pointers and the FIFO words that they cover. Bound them to 8 ns, under one period of either clock, so that the

@@ -23,7 +23,10 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # Corners
-export CORNERS = slow fast
+# The flow's sessions load the slow corner alone, because a session with both gives the divided and forwarded
+# clocks latencies from both corners. Hold at the fast corner is repaired in sessions of its own
+# (flow/corner_repair.tcl).
+export CORNERS = slow
 
 # Synthesis
 export ABC_AREA = 1
@@ -102,3 +105,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slack_report.tcl
+
+# Detailed route
+# Fillers follow the router's antenna repair, which needs free sites for its diodes. Decap cells are left out,
+# because they break Metal1 spacing rules of the kit next to some cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

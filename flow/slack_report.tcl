@@ -1,5 +1,5 @@
 # Slack at each corner
-foreach name {slow fast} {
+foreach name $::env(CORNERS) {
   set scene [sta::find_scene $name]
   set lines [list "corner $name"]
   foreach {check min_max} {setup max hold min} {

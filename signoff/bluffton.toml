@@ -48,18 +48,19 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # Port budgets beyond the specification's
-# In shift the tester changes inputs 45 ns into each 50 ns cycle, 7.5 ns after the group 3 pulse, and strobes
-# outputs at 49 ns, 1 ns before the next group 0 pulse. In capture both happen 5 ns before a rising core_clk edge.
+# In shift the tester changes inputs 45 ns into each 50 ns cycle, 7.5 ns after the group 3 pulse, within 2.5 ns, and
+# strobes outputs at 49 ns, 1 ns before the next group 0 pulse. In capture both happen 5 ns before a rising core_clk
+# edge.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 7.5]
+input_ns = [5.0, 7.5]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "*"
 modes = ["capture"]
-input_ns = [0.0, 20.0]
+input_ns = [17.5, 20.0]
 output_ns = [0.0, 5.0]
 
 # BIST results are levels that the tester reads after BIST has finished.

@@ -419,6 +419,22 @@ module bluffton_tb;
     end
   end
 
+  // BIST results are timed as two-cycle paths to the pins, so neither may change in two consecutive core cycles
+  logic [1:0] bist_results_last = 2'b00;
+  int bist_results_age = 2;
+  always @(posedge core_clk) begin
+    if (mon_on && !test_mode && rst_n) begin
+      if ({test_bist_done, test_bist_fail} !== bist_results_last) begin
+        if (bist_results_age < 2)
+          fail($sformatf("BIST results changed in consecutive core cycles: done %b fail %b", test_bist_done, test_bist_fail));
+        bist_results_age = 0;
+      end else if (bist_results_age < 2) begin
+        bist_results_age++;
+      end
+    end
+    bist_results_last = {test_bist_done, test_bist_fail};
+  end
+
   task automatic raise_busy();
     bytes_after_busy = 0;
     busy_rise_t = $realtime;
