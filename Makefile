@@ -10,7 +10,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: constraints synth floorplan place cts groute route final floorplan-check picture placed-odb ci bench model
+.PHONY: constraints synth floorplan place cts groute route final views signoff floorplan-check picture placed-odb ci bench model
 
 # The flow reads a copy of the SDC in the results folder, and the SDC sources its companions from its own folder.
 constraints:
@@ -51,6 +51,26 @@ route: groute
 # Metal fill, extraction and the final reports, netlist and GDS
 final: route
 	$(ORFS) finish
+
+# Hand-off views: GDS, netlist, SPEF, the SDC of every mode, and LEF and Liberty of each corner
+# Each Liberty view is written in a session of its own corner, because with several corners loaded the fast view
+# gets the slow clock-to-output delays.
+VIEWS = build/views
+
+views: final gds
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+	cp $(RESULTS)/bluffton_chip_slow.lib $(RESULTS)/bluffton_chip_fast.lib $(RESULTS)/bluffton_chip.lef $(VIEWS)/
+	cp $(RESULTS)/6_final.v $(VIEWS)/bluffton_chip.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/bluffton_chip.spef
+	cp build/gds/bluffton_chip.gds $(VIEWS)/
+	cp constraints/*.sdc constraints/*.tcl $(VIEWS)/
+
+# Sign-off of the routed design in every variant, and the own checks
+signoff: final gds
+	bash scripts/signoff.sh
 
 floorplan-check: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl

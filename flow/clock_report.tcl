@@ -1,8 +1,6 @@
 # Quadrant trees
-# Sinks are found downstream of each group mux through buffers, inverters and clock gates. The test muxes
-# pass other clocks outside test mode, so their trees are left out.
+source [file join [file dirname [info script]] clock_groups.tcl]
 set block [ord::get_db_block]
-set sink_pins {CLK A_CLK A_BIST_CLK}
 # Pin arrivals are read only once timing is up to date.
 report_worst_slack -max
 
@@ -11,34 +9,7 @@ set failures 0
 set group_means {}
 set all_late {}
 for { set group 0 } { $group < 4 } { incr group } {
-  set mux [$block findInst u_core.u_clock_reset.u_mux_group$group.u_cell]
-  set nets [list [[$mux findITerm X] getNet]]
-  set sinks {}
-  set buffers 0
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if { [regexp {^sg13g2_(buf|inv|slgcp|lgcp)} $master] } {
-        if { [regexp {^sg13g2_(buf|inv)} $master] } {
-          incr buffers
-        }
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend nets [$output getNet]
-          }
-        }
-      } elseif { [lsearch $sink_pins $pin] >= 0 } {
-        lappend sinks "[$inst getName]/$pin"
-      }
-    }
-  }
+  lassign [clock_group_sinks $group] sinks buffers
 
   set late {}
   set early {}

@@ -3,6 +3,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] balance_trees.tcl]
+
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper
