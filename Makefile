@@ -48,9 +48,21 @@ groute: cts
 route: groute
 	$(ORFS) route SKIP_REPORT_METRICS=1
 
-# Metal fill, extraction and the final reports, netlist and GDS
+# Metal fill, extraction and the final reports, netlist and GDS, then the timing ECO on the routed database and
+# the final stage again
+ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl
+
 final: route
 	$(ORFS) finish
+	$(MAKE) $(RESULTS)/5_4_eco.done
+	$(ORFS) finish
+
+$(RESULTS)/5_4_eco.done: $(RESULTS)/5_3_fillcell.odb
+	$(ECO) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_design REPAIR_SDC=$(CURDIR)/constraints/func.sdc \
+	  REPAIR_CHECK=design REPAIR_MARGIN=10
+	$(ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_hold REPAIR_SDC=$(CURDIR)/constraints/func.sdc \
+	  REPAIR_CHECK=hold REPAIR_MARGIN=$(HOLD_MARGIN)
+	touch $@
 
 # Hand-off views: GDS, netlist, SPEF, the SDC of every mode, and LEF and Liberty of each corner
 # Each Liberty view is written in a session of its own corner, because with several corners loaded the fast view
@@ -112,3 +124,9 @@ bench:
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
+
+# Seal ring and density fill on the routed GDS, then its density figures
+.PHONY: gds
+gds: $(RESULTS)/6_final.gds
+	python3 scripts/gds_finish.py $< build/gds/bluffton_chip.gds
+	python3 scripts/gds_density.py build/gds/bluffton_chip.gds --report build/gds/bluffton_chip.density.txt

@@ -12,3 +12,7 @@ set_timing_derate -late -net_delay 1.05
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# Fanout
+# The kit's Liberty limits every output to a fanout of 8, and the resizer takes the limit only from the SDC.
+set_max_fanout 8 [current_design]

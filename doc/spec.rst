@@ -397,6 +397,12 @@ east clocks each pass a test mux that selects a group clock in test mode.
 Columns 2g and 2g+1, their FIFOs and SRAMs are on group *g*. Other core logic
 is assigned to groups by location in the flow.
 
+The tree builder balances each quadrant tree on its own, and the tree that
+reaches the north pads comes out about 0.4 ns later than the others. Since
+functional paths cross between quadrants, the flow adds buffers at the roots
+of the earlier trees until the four mean insertion delays lie within 0.05 ns,
+and the layout check holds them to 0.15 ns apart on the routed design.
+
 Crossings are the west FIFO (Gray pointers and held words), SPI to core and
 back (toggle handshake with held data), ``east_busy``, ``test_bist_en``, the
 spare pads and the raw ``rst_n`` (synchronizers), and the link reset into the
@@ -521,6 +527,9 @@ Tester protocol:
   takes about 4.6 ns into 10 pF, while chains 0 and 1 change again only after
   the next cycle starts.
 * Capture: ``test_scan_en`` low, then one or more ``core_clk`` pulses.
+* Inputs settle within 2.5 ns of their change, 45 ns into a shift cycle and
+  5 ns before a capture edge. ``rst_n`` changes only while ``core_clk`` is
+  stopped, and the next pattern starts a capture period later.
 
 Memory BIST
 -----------
@@ -531,7 +540,9 @@ zeros and ones: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
 up (r0). That is 10 operations a word, 5,120 cycles plus a few cycles of set-up.
 ``A_BIST_EN`` changes only with an idle cycle on each side. At the end
 ``test_bist_done`` rises, ``test_bist_fail`` shows whether any SRAM failed, and
-``BIST_FAIL`` keeps a bit per SRAM. The results hold until the next run or the
+``BIST_FAIL`` keeps a bit per SRAM. Both pins are driven by port registers next
+to their pads, one cycle behind ``mbist``, and change at most once per run, so
+the constraints give them two core periods to the pins. The results hold until the next run or the
 chip reset. The event path is held in reset while ``test_bist_en`` is high.
 
 Floorplan

@@ -135,6 +135,9 @@ run catches them:
    * - bit 5 of the quiet-cycle counter inverted (``word_decode``)
      - it moves the start of the crossing counter's free run by 32 cycles, which
        the age tolerance of ``test=expiry`` absorbs
+   * - ``test_bist_fail`` port register without its reset (``bluffton_core``)
+     - no run lets BIST fail, so the register holds 0 from its first clock and the
+       chip reset has nothing to clear
 
 The refused count in the end marker is logic that no port reads, which the
 design should either carry into the trailer or drop.
@@ -142,3 +145,42 @@ design should either carry into the trailer or drop.
 The 255-drop case of ``test=queue_full`` was run once on the RTL with the
 number compare that the serve phase replaced. It failed as it should, with
 ``MODEL ERROR: no event for trigger number 46 tag 191``.
+
+The BIST results are timed over two core periods to their pins. The bench fails
+a change of ``test_bist_done`` or ``test_bist_fail`` in two consecutive core
+cycles. It was run once with a port register that toggles ``test_bist_done``
+while BIST is done, and ``test=bist`` failed with ``BIST results changed in
+consecutive core cycles``.
+
+Netlist checks
+--------------
+
+Three scripts of the project run on the final netlist beside the sign-off
+command, which runs this bench on the netlists with zero-delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+     - Bad input that it was seen to reject
+   * - ``scripts/scan_sim.py``
+     - traces the eight chains from ``west_data`` to ``east_data`` through the
+       netlist, flushes alternating and random bits through every chain under
+       the tester waveform, and compares one capture per pattern (8 patterns)
+       with the synthesis netlist evaluated on the same loaded state; bits that
+       depend on SRAM outputs or unscanned flops are left out and listed
+     - netlists with swapped scan inputs, a flop on another group's clock, a
+       plain flop in a chain, a renamed flop and two swapped D inputs, built by
+       the script on every run
+   * - ``scripts/netlist_sim.sh reset``
+     - four-state Icarus simulation with the kit's models: every flop starts
+       unknown, ``rst_n`` is low for 100 ns, and no output port is unknown from
+       1 ns into the reset on, nor any flop at the end of reset
+     - a copy of the netlist with the reset of ``east_frame`` tied high
+   * - ``scripts/netlist_sim.sh bist``
+     - runs March C- on the netlist with the kit's SRAM model until
+       ``test_bist_done``, requires no failure, then reads ``STATUS`` and
+       ``BIST_FAIL`` over SPI; the same run with bit 13 of column 5's
+       ``A_DOUT`` stuck at 1 must report ``BIST_FAIL`` 0x20
+     - the stuck bit, on every run

@@ -84,6 +84,9 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_checks.tcl
 # Placement
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
+# Routed wires come out longer than the estimates: at 0 % an SRAM output reached 117 fF against its 64 fF limit.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 
 # Routing
@@ -110,3 +113,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slack_report.tcl
 # Fillers follow the router's antenna repair, which needs free sites for its diodes. Decap cells are left out,
 # because they break Metal1 spacing rules of the kit next to some cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Metal fill
+# The platform's fill rules put Metal1 to TopMetal2 fill into the database; scripts/gds_finish.py adds Activ and
+# GatPoly fill and the seal ring to the GDS.
+export USE_FILL = 1

@@ -3,10 +3,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_fanout.tcl]
 source [file join [file dirname [info script]] balance_trees.tcl]
 
 report_worst_slack -max
 report_worst_slack -min
+repair_design_helper
 repair_timing_helper
 
 set_placement_padding -global \

@@ -1,0 +1,98 @@
+# Timing ECO on the routed database
+# Hold at the fast corner and slew, capacitance and fanout at the slow one are judged on extracted parasitics, so
+# the few misses that routing leaves are repaired here, one corner and one mode a session, and routed again.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The final stage's extraction of the same routing. Extraction in this session would drop the router's patches
+# from the database that is routed again below.
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+set label "[file rootname [file tail $::env(REPAIR_SDC)]] at $::env(CORNERS)"
+proc slack_line { label } {
+  return "$label: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns,\
+    hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+}
+puts "before the ECO, [slack_line $label]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay min -group_path_count 10 -format end
+
+# Cells in place stay where they are; only new and resized cells move.
+proc net_pins { net } {
+  return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+if { $::env(REPAIR_CHECK) == "hold" } {
+  repair_timing -hold -hold_margin $::env(REPAIR_MARGIN) -verbose
+} else {
+  repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN) -verbose
+}
+
+set unchanged {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+# The nets of new, resized and moved cells are routed again from scratch.
+set changed_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if { [$net getSigType] in {SIGNAL CLOCK}
+       && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [net_pins $net]) } {
+    dict set changed_nets $name $net
+  }
+}
+dict for {name net} $changed_nets {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Routing [dict size $changed_nets] changed nets again."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_$::env(CORNERS)_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+
+write_db $::env(RESULTS_DIR)/5_route.odb
