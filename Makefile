@@ -10,7 +10,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: constraints synth floorplan place cts groute route final views signoff floorplan-check picture placed-odb ci bench model
+.PHONY: constraints synth floorplan place cts groute route final views signoff routed-picture floorplan-check picture placed-odb ci bench model
 
 # The flow reads a copy of the SDC in the results folder, and the SDC sources its companions from its own folder.
 constraints:
@@ -79,6 +79,10 @@ views: final gds
 	cp $(RESULTS)/6_final.spef $(VIEWS)/bluffton_chip.spef
 	cp build/gds/bluffton_chip.gds $(VIEWS)/
 	cp constraints/*.sdc constraints/*.tcl $(VIEWS)/
+
+# runs/routed.png from the hand-off GDS
+routed-picture: gds
+	$(PYTHON_EXE) scripts/layout_picture.py build/gds/bluffton_chip.gds runs/routed.png
 
 # Sign-off of the routed design in every variant, and the own checks
 signoff: final gds

@@ -89,7 +89,15 @@ dict for {name net} $changed_nets {
 }
 puts "Routing [dict size $changed_nets] changed nets again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_$::env(CORNERS)_drc.rpt -droute_end_iter 64 -verbose 1
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_$::env(CORNERS)_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_arguments
+
+# New wires can break antenna rules, so diodes are added and routed as in the flow's own routing stage.
+for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -53,12 +53,12 @@ def square(layer, pitch, size):
     return Pattern(f"{layer[0]}_{size:g}", (pitch, pitch), [(layer, (offset, offset, offset + size, offset + size))])
 
 
-# Metal fill keeps 0.6 um from drawn metal and from the flow's fill, the wide-line space of Mn.f, where
-# MnFil.b and MnFil.c ask for 0.42 um. None goes under the bond pads.
+# Metal fill keeps 0.42 um from drawn metal and from other fill (MFil.b and MFil.c). The wide-line space
+# of Mn.f applies only above 10 um, so it does not bind here. None goes under the bond pads.
 def metal_fill(name, number, patterns):
     drawing, filler = (number, 0), (number, 22)
     return Fill(name, patterns(filler),
-                [(drawing, 0.6), (filler, 0.6), (TRANS, 1.0), ((number, 23), 0.0), ((number, 24), 0.0),
+                [(drawing, 0.42), (filler, 0.42), (TRANS, 1.0), ((number, 23), 0.0), ((number, 24), 0.0),
                  (NO_METAL_FILL, 0.0), (DFPAD, 3.0)],
                 macro_layers=[drawing])
 
@@ -89,24 +89,25 @@ FEOL = Fill(
     outlines=True)
 
 
-# Metal1 and Metal2 take 3 um squares at 1.5 um space, then 1 um squares at 0.8 um space in what is left
-# (M1Fil.a1 to Mn.f). Metal3 to Metal5 are already near 50 % from the pad ring and the flow's own fill, so
-# they take the 3 um squares alone at 2 um space, to keep Mn.k (60 %) with room for the routing.
+# Metal1 and Metal2 take 3 um squares, then 1 um squares in what is left, both at the 0.42 um fill space
+# (MFil.a1 and MFil.b), since the pin access and routing of the standard-cell strip leave only short gaps.
+# Metal3 to Metal5 are already dense from the routing, the SRAMs and the flow's own fill, so they take wider
+# spaces to stay under Mn.k (60 %).
 def dense(filler):
+    return [square(filler, 3.42, 3.0), square(filler, 1.42, 1.0)]
+
+
+def medium(filler):
     return [square(filler, 4.5, 3.0), square(filler, 1.8, 1.0)]
-
-
-def sparse(filler):
-    return [square(filler, 5.0, 3.0)]
 
 
 FILLS = [
     FEOL,
     metal_fill("Metal1", 8, dense),
     metal_fill("Metal2", 10, dense),
-    metal_fill("Metal3", 30, sparse),
-    metal_fill("Metal4", 50, sparse),
-    metal_fill("Metal5", 67, sparse),
+    metal_fill("Metal3", 30, medium),
+    metal_fill("Metal4", 50, medium),
+    metal_fill("Metal5", 67, medium),
     top_metal_fill("TopMetal1", 126),
     top_metal_fill("TopMetal2", 134),
 ]
@@ -230,7 +231,7 @@ def fill_pass(layout, top, target, fill, frame, outlines, threads):
             width, height = (int(round(value / dbu)) for value in pattern.pitch)
             remaining = kdb.Region()
             target.fill_region(region, cell.cell_index(), kdb.Box(0, 0, width, height),
-                               kdb.Vector(width, 0), kdb.Vector(0, height), origin, remaining)
+                               kdb.Vector(width, 0), kdb.Vector(0, height), None, remaining)
             region = remaining
 
     counts = dict.fromkeys((cell.cell_index() for cell in cells), 0)

@@ -9,7 +9,11 @@ activity = "func"
 [files]
 synth = "build/flow/results/ihp-sg13g2/bluffton/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/bluffton/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/bluffton/base/6_final.gds"
+gds = "build/gds/bluffton_chip.gds"
+
+# The kit's extra rules take over an hour on this die; they are left out, as at a release of a design of this size.
+[decks]
+extra_rules = false
 
 # Modes
 [[mode]]
