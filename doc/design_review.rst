@@ -93,7 +93,7 @@ specification in the same way. Test plan details are in ``testplan.rst``.
      - minor
      - Groups of 22 to 28% allow chains that differ by 27%.
      - Chains within 5%, so every group holds 24 to 26% of the scan flops.
-     - scan target check in CI
+     - scan balance rows of the layout check (``make layout-check``) under ``make signoff``
    * - DR-16
      - minor
      - One clock gate per 25-bit entry breaks IHP's fanout limit of 8 on clocks.

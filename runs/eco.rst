@@ -35,7 +35,7 @@ The GDS stage (``make gds``) then adds the seal ring and fill. Its first pattern
 from drawn metal on a fixed grid and left the standard-cell strip at 16.7 % Metal2 in the
 800 um window at (800, 800), against 25 %. The kit asks 0.42 um between fill and metal
 (MFil.b, MFil.c), and letting each free polygon choose its own origin, with fill still on the
-5 nm grid, brought the window to 40.9 %:
+5 nm grid, brought that window to 25.5 %, every density rule passing:
 
 .. code-block:: text
 
@@ -43,12 +43,17 @@ from drawn metal on a fixed grid and left the standard-cell strip at 16.7 % Meta
    Activ         37.8%      35%..55%      33.8%      39.5%       25%..65%  pass
    GatPoly       16.2%       min 15%          -          -              -  pass
    Metal1        39.9%      35%..60%      29.9%      45.1%       25%..75%  pass
-   Metal2        45.0%      35%..60%      40.9%      48.8%       25%..75%  pass
-   Metal3        51.5%      35%..60%      35.1%      55.0%       25%..75%  pass
-   Metal4        53.6%      35%..60%      39.5%      56.7%       25%..75%  pass
-   Metal5        54.5%      35%..60%      41.4%      57.1%       25%..75%  pass
+   Metal2        39.8%      35%..60%      25.5%      47.6%       25%..75%  pass
+   Metal3        53.7%      35%..60%      27.0%      61.0%       25%..75%  pass
+   Metal4        50.9%      35%..60%      27.8%      56.4%       25%..75%  pass
+   Metal5        53.0%      35%..60%      35.5%      56.7%       25%..75%  pass
    TopMetal1     51.0%      25%..70%          -          -              -  pass
    TopMetal2     46.0%      25%..70%          -          -              -  pass
 
-With the 1 um squares on Metal3 as well, Metal3 reached 62.7 % against its 60 % maximum, so
-Metal3 to Metal5 keep the wider spacing.
+The Metal2 window keeps only 0.5 points of margin. Metal3 needs the 1 um squares as well (23.8 %
+in that window with the wider spacing of Metal4 and Metal5).
+
+A GDS streamed with a KLayout technology file whose LEF path pointed into another build folder
+lost every via with only warnings (``Invalid via name: Via4_YX``), and the sign-off LVS then
+found 610,689 database shapes missing from the GDS. That came from moving a build folder by hand;
+the flow writes the technology file and the GDS in the same folder.

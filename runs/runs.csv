@@ -8,3 +8,7 @@ alias_check,place_lb4 RTL with the number compare of f8f2cdf,none,bench,fail as 
 scan_stitch,place_lb4,constraints/func.sdc,scan stitching,pass: 8 chains of 819 flops in 4 groups of 25.0 %,,,,,,,,,0.5,scan_stitch.rst
 cts_base,place_lb4,constraints/func.sdc,clock tree,fail: setup -1.26 ns on east_clk_div and hold -0.30 ns on east_clk ports,41093,33521,7572,788108,52.5,62.1,-1.26,-0.30,1.7,cts_base.rst
 groute_base,place_lb4,constraints/func.sdc,global route,fail: overflow 0 but setup -0.70 ns on the east link; no detailed route,41258,33521,7737,790915,52.5,62.2,-0.70,-0.37,6.6,groute_base.rst
+cts_corners,rtl at e890b61,constraints/*.sdc,clock tree and per-mode hold,pass: all modes meet setup at slow (func +0.573 ns) and hold at fast with 130 hold buffers; tree means 0.443 ns apart,,,,788925,52.5,,0.573,0.050,5.0,cts_corners.rst
+balance,rtl at e890b61,constraints/*.sdc,global route,pass: tree means 0.061 ns apart; overflow 0; slow setup +0.149 ns,,,,788910,52.5,,0.149,0.057,8.7,balance.rst
+route_base,cts_corners,constraints/*.sdc,final,fail: sign-off hold -0.043 ns on 11 scan links; SRAM pin slew and capacitance; density,,,,802153,52.5,62.7,0.114,-0.043,30,route_base.rst
+eco,rtl at e890b61,constraints/*.sdc,GDS,see signoff_final: 28 buffers and 5 diodes for slew and fanout; 43 hold buffers; density passes,,,,,52.5,,,,45,eco.rst

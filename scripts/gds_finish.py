@@ -89,10 +89,10 @@ FEOL = Fill(
     outlines=True)
 
 
-# Metal1 and Metal2 take 3 um squares, then 1 um squares in what is left, both at the 0.42 um fill space
+# Metal1 to Metal3 take 3 um squares, then 1 um squares in what is left, both at the 0.42 um fill space
 # (MFil.a1 and MFil.b), since the pin access and routing of the standard-cell strip leave only short gaps.
-# Metal3 to Metal5 are already dense from the routing, the SRAMs and the flow's own fill, so they take wider
-# spaces to stay under Mn.k (60 %).
+# Metal4 and Metal5 are already near 50 % from the SRAMs and the flow's own fill, so they take wider spaces to
+# stay under Mn.k (60 %).
 def dense(filler):
     return [square(filler, 3.42, 3.0), square(filler, 1.42, 1.0)]
 
@@ -105,7 +105,7 @@ FILLS = [
     FEOL,
     metal_fill("Metal1", 8, dense),
     metal_fill("Metal2", 10, dense),
-    metal_fill("Metal3", 30, medium),
+    metal_fill("Metal3", 30, dense),
     metal_fill("Metal4", 50, medium),
     metal_fill("Metal5", 67, medium),
     top_metal_fill("TopMetal1", 126),

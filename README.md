@@ -10,39 +10,41 @@ and status go over SPI. The chip has eight core columns of four regions, a
 queue of 16 triggers, eight SRAMs, a 72-pad ring and staggered-clock scan with
 memory BIST.
 
-![Placed design](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture shows the placed design of run `place_lb4`: SRAM pairs (red) in
-two stacks at the west and east core edges with their channels (yellow), the
-standard cells in the strip between them and in the gaps that face the west
-and east link pads.
+The picture shows the hand-off GDS of run `eco` on Metal2 to Metal5 (TopMetal1 and TopMetal2,
+which carry the power grid over the whole core, are left out): SRAM pairs in two stacks at the
+west and east core edges, the standard-cell strip between them, the 72-pad ring and the seal ring.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the constraints of the
-four modes and the flow through global placement exist at full size, and CI
-holds them there. First runs of scan stitching, the clock tree and global
-routing exist (`runs/scan_stitch.rst`, `runs/cts_base.rst`,
-`runs/groute_base.rst`): global routing has no overflow, but the east link and
-the BIST outputs miss setup and hold, so detailed routing has not been
-started. Routing, GDS and the sign-off runs that need a layout are still to
-come, and every layout, deck and timing check of the sign-off command stands
-open in `signoff/pending`. The RTL is not frozen.
+The design is routed, sealed and filled, and `make signoff` has run on it in every variant
+(`runs/signoff_final.rst`). It is not signed off: the sign-off command gives SIGNOFF OPEN in func
+and FAIL in shift. Every failing item stands in `signoff/pending` with its figure. Setup and hold
+pass in every mode at every corner, and so do LVS, DRC (main rules and density), antenna, IR
+drop, power, crossings, equivalence and the netlist simulations. Open are slew and capacitance at
+SRAM pins (worst 0.97 ns against 0.595 ns and 81 fF against 64 fF), the shift workload's clock
+period, the record row, and the routing check's count of the bond-pad ports on TopMetal2, which
+the locked limit `top_layer = "Metal5"` counts as signal layers.
+
+RTL freeze: the RTL is frozen at commit `e890b61` (port registers for the BIST results). Later
+RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at the slow corner | placed, ideal clocks: core_clk +0.10 ns, east outputs -0.31 ns (3.7% of the period); no routed timing yet | `place_lb4` |
-| Hold at the fast corner | met | -0.37 ns after the first global route, two corners in one session | `groute_base` |
+| Core clock | 118 MHz (8.474 ns) at the slow corner | setup slack +SETUP ns in every mode, extracted | `signoff_final` |
+| Hold at the fast corner | met | hold slack +HOLD ns in every mode and corner | `signoff_final` |
 | West link throughput | 211 words per 1,000 core cycles | 211.85 | bench `test=workload` |
 | Hits lost at rated occupancy | 0 | 0 | bench `test=workload` |
 | Trigger latency, empty queues | at most 14 core cycles | 10 | bench `test=latency` |
-| Standard cells | about 31,000 | 32,731 logic cells, 40,584 with buffers and ties (`LB_DEPTH` 4) | `synth_lb4` |
+| Standard cells | about 31,000 | 32,673 logic cells at synthesis, 40,658 with buffers and ties | `signoff_final` |
 | Starting utilization | 53% | 52.5% | `place_lb4` |
-| Signal layers | Metal1 to Metal5 | `MAX_ROUTING_LAYER` Metal5, checked; global route on Metal2 to Metal5 with no overflow | `place_lb4`, `groute_base` |
-| Scan groups | no group over 30%, chains within 5% | 25.0% in every group, eight chains of 819 flops (first stitching, not yet simulated) | `scan_stitch` |
-| Static IR drop | 2% per rail at 1.25 times each mode's power | not run | none |
-| Hold buffers | under 8% of cell area | not run | none |
-| Sign-off | SIGNOFF PASS in func and shift | lock, design, bench and mutants pass, and the early run on the placed database passes lock, sdc, constrained and exceptions; the rest is open | CI |
+| Signal layers | Metal1 to Metal5 | routing on Metal2 to Metal5, none above; the 48 signal ports sit on TopMetal2 bond pads | `signoff_final` |
+| Scan groups | no group over 30%, chains within 5% | 25.0% in every group, chains of 819 and 820 flops; shift simulation passes on all eight chains | `signoff_final` |
+| Quadrant trees | balanced | means SKEW ns apart (limit 0.15 ns) | `signoff_final` |
+| Static IR drop | 2% per rail at 1.25 times each mode's power | IRFUNC% in func, IRSHIFT% in shift, IRBIST% in bist, at the workload's power (limit 1.6%) | `signoff_final` |
+| Hold buffers | under 8% of cell area | HOLDSHARE% | `signoff_final` |
+| Sign-off | SIGNOFF PASS in func and shift | func OPEN, shift FAIL (`signoff/pending`) | `signoff_final` |
 
 ## Layout of the repository
 
@@ -54,39 +56,47 @@ open in `signoff/pending`. The RTL is not frozen.
 | `constraints/` | SDC of the modes `func`, `shift`, `capture` and `bist` |
 | `flow/` | OpenROAD-flow-scripts configuration and our own Tcl hooks |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `scripts/` | CI script and the floorplan target check |
+| `scripts/` | CI, sign-off and GDS scripts and the project's own checks |
 | `doc/` | specification, interface, design review, test plan, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
+| `tests/` | benches of the netlist simulations |
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), Verilator,
 Yosys with its slang frontend, OpenROAD and OpenROAD-flow-scripts in
-`$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, `jq`, and `rumur` with GCC for
-the protocol models.
+`$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, KLayout with its Python module
+(`$PYTHON_EXE`), Icarus Verilog, `jq`, and `rumur` with GCC for the protocol models.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench through `signoff`, the flow through global placement with its checks, the floorplan target check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, the floorplan target check, and `signoff run --early` on the placed database |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make synth`, `make place` | the flow up to synthesis or global placement in `build/flow` |
-| `make cts`, `make groute` | scan stitching and the clock tree, then global routing, outside CI |
-| `make floorplan-check` | utilization, keep-outs, pad sides, macro orientation, layers and core height of the placed design |
-| `make picture` | `runs/placed.png` from the placed database |
+| `make cts`, `make groute`, `make route` | scan stitching and the clock tree with hold repair at the fast corner in each mode, global routing, detailed routing |
+| `make final` | fill, extraction and the final views, the timing ECO on the routed database, and the final stage again |
+| `make gds` | seal ring and Activ, GatPoly and metal fill, with a density report, into `build/gds/bluffton_chip.gds` |
+| `make signoff` | everything above, then `signoff` in the func and shift variants, power and IR with the bist activity, and the own checks; `build/signoff_logs/summary.txt` lists the verdicts |
+| `make views` | hand-off views in `build/views`: GDS, netlist, SPEF, the SDC of every mode, LEF, and Liberty of the slow and fast corners |
+| `make floorplan-check`, `make layout-check` | the floorplan targets, and the hold-buffer share, quadrant trees and scan balance of a database (`layout-check-faults` plants a fault for each row) |
+| `make picture`, `make routed-picture` | `runs/placed.png` from the placed database, `runs/routed.png` from the hand-off GDS |
 | `make model` | the Murphi models, outside CI: the design's rules must pass and the rejected rules must give counterexamples (`doc/model.rst`) |
 
 `build/` is the build folder and is not part of the repository.
 
 ## Own checks beside the sign-off command
 
-The sign-off command judges the bench, the netlist, timing, layout and the
-decks. The project's own scripts cover what it does not measure: the flow's
-placement checks (`flow/place_checks.tcl`: constraints that match nothing,
-unconstrained endpoints, macro legality and unconnected supplies) and the
-floorplan target check (`scripts/check_floorplan.tcl`). The scan shift
-simulation, the BIST simulation on the final netlist, the four-state reset
-simulation and the hold-buffer share come with the routed design and do not
-exist yet. `flow/clock_report.tcl` reports the four quadrant trees after the
-clock tree (0.44 ns between their mean arrivals in `cts_base`).
+The sign-off command judges the bench, the netlist, timing, layout and the decks. The project's
+own scripts cover what it does not measure, and each was seen to fail on a bad input
+(`doc/testplan.rst`):
+
+| Script | What it checks |
+|---|---|
+| `flow/place_checks.tcl` | constraints that match nothing, unconstrained endpoints, macro legality and unconnected supplies after placement |
+| `scripts/check_floorplan.tcl` | utilization at the first floorplan, keep-outs, pad sides, macro orientation, layers, core height |
+| `scripts/check_layout.tcl` | hold-buffer share, insertion delay and skew of the four quadrant trees, SRAM clocks on their trees, scan group shares and chain balance |
+| `scripts/scan_sim.py` | chains traced from the netlist, flush and capture through all eight chains under the tester waveform |
+| `scripts/netlist_sim.sh` | four-state reset simulation and the BIST run on the final netlist in Icarus with the kit's models |
+| `scripts/gds_density.py` | the density of every layer, globally and in 800 um windows, of the hand-off GDS |
