@@ -20,7 +20,8 @@ signoff_variant() {
   signoff run signoff/bluffton.toml "$@" --out "build/signoff/$name" > "$log" 2>&1
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
-  if [[ "$verdict" =~ ^SIGNOFF\ PASS ]]; then
+  # A run limited by --only ends PARTIAL, which passes when nothing of it failed.
+  if [[ "$verdict" =~ ^SIGNOFF\ PASS ]] || [[ "$verdict" =~ ^SIGNOFF\ PARTIAL && ! "$verdict" =~ failed: ]]; then
     record "$name" pass "$verdict"
   else
     record "$name" fail "${verdict:-no verdict, see $log}"
