@@ -19,12 +19,13 @@ west and east core edges, the standard-cell strip between them, the 72-pad ring 
 ## Status
 
 The design is routed, sealed and filled, and `make signoff` has run on it in every variant
-(`runs/signoff_final.rst`). It is not signed off: the sign-off command gives SIGNOFF OPEN in func
-and FAIL in shift. Every failing item stands in `signoff/pending` with its figure. Setup and hold
-pass in every mode at every corner, and so do LVS, DRC (main rules and density), antenna, IR
-drop, power, crossings, equivalence and the netlist simulations. Open are slew and capacitance at
+(`runs/signoff_final.rst`). It is not signed off. Both whole runs ended SIGNOFF FAIL, because
+the pending list was completed while they ran; every failing item now stands in
+`signoff/pending` with its figure, and the electrical check run again with that list gave OPEN. Setup and hold pass in every mode
+at every corner, and so do LVS, DRC (main rules and density), antenna, IR drop in func and bist,
+crossings, equivalence, gatesim and the project's own checks. Open are slew and capacitance at
 SRAM pins (worst 0.97 ns against 0.595 ns and 81 fF against 64 fF), the shift workload's clock
-period, the record row, and the routing check's count of the bond-pad ports on TopMetal2, which
+period and with it shift power and IR, the record row, and the routing check's count of the bond-pad ports on TopMetal2, which
 the locked limit `top_layer = "Metal5"` counts as signal layers.
 
 RTL freeze: the RTL is frozen at commit `e890b61` (port registers for the BIST results). Later
@@ -32,8 +33,8 @@ RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at the slow corner | setup slack +SETUP ns in every mode, extracted | `signoff_final` |
-| Hold at the fast corner | met | hold slack +HOLD ns in every mode and corner | `signoff_final` |
+| Core clock | 118 MHz (8.474 ns) at the slow corner | setup slack +0.394 ns in every mode, extracted | `signoff_final` |
+| Hold at the fast corner | met | hold slack +0.041 ns in every mode and corner | `signoff_final` |
 | West link throughput | 211 words per 1,000 core cycles | 211.85 | bench `test=workload` |
 | Hits lost at rated occupancy | 0 | 0 | bench `test=workload` |
 | Trigger latency, empty queues | at most 14 core cycles | 10 | bench `test=latency` |
@@ -41,10 +42,10 @@ RTL changes need a reason from a report, a review or a failing test.
 | Starting utilization | 53% | 52.5% | `place_lb4` |
 | Signal layers | Metal1 to Metal5 | routing on Metal2 to Metal5, none above; the 48 signal ports sit on TopMetal2 bond pads | `signoff_final` |
 | Scan groups | no group over 30%, chains within 5% | 25.0% in every group, chains of 819 and 820 flops; shift simulation passes on all eight chains | `signoff_final` |
-| Quadrant trees | balanced | means SKEW ns apart (limit 0.15 ns) | `signoff_final` |
-| Static IR drop | 2% per rail at 1.25 times each mode's power | IRFUNC% in func, IRSHIFT% in shift, IRBIST% in bist, at the workload's power (limit 1.6%) | `signoff_final` |
-| Hold buffers | under 8% of cell area | HOLDSHARE% | `signoff_final` |
-| Sign-off | SIGNOFF PASS in func and shift | func OPEN, shift FAIL (`signoff/pending`) | `signoff_final` |
+| Quadrant trees | balanced | means 0.108 ns apart (limit 0.15 ns) | `signoff_final` |
+| Static IR drop | 2% per rail at 1.25 times each mode's power | 0.68% in func, 0.73% in bist, at the workload's power (limit 1.6%); shift not measured, since the shift workload's period fails | `signoff_final` |
+| Hold buffers | under 8% of cell area | 0.34 (168 cells)% | `signoff_final` |
+| Sign-off | SIGNOFF PASS in func and shift | not met: FAIL in both whole runs, every failing item on `signoff/pending` (electrical at SRAM pins, bond-pad ports on TopMetal2, shift workload period and shift IR, record) | `signoff_final` |
 
 ## Layout of the repository
 
