@@ -75,3 +75,7 @@ slow corner, with a 10 % margin; a larger margin and a repair of the SRAM input 
 The top-layer item counts the signal ports on their TopMetal2 bond pads; no signal wire lies
 above Metal5. The shift workload needs a bench run that stays in shift at 25 ns, and the shift
 IR figure follows from it. runs/signoff.csv has no row, since no run was made with ``--record``.
+
+The flow stages up to detailed routing of this layout ran with six threads (``NUM_CORES=6``), the
+ECO, final stages and GDS with eight, which is the Makefile's default. A rebuild at eight threads
+throughout can therefore differ slightly from this layout.
