@@ -79,3 +79,7 @@ IR figure follows from it. runs/signoff.csv has no row, since no run was made wi
 The flow stages up to detailed routing of this layout ran with six threads (``NUM_CORES=6``), the
 ECO, final stages and GDS with eight, which is the Makefile's default. A rebuild at eight threads
 throughout can therefore differ slightly from this layout.
+
+``make views`` then wrote the hand-off views into ``build/views``: the GDS, the final netlist, the
+final stage's SPEF, the SDC of every mode, an abstract LEF, and Liberty timing models of the slow
+and fast corners, each written in a session of its own corner.
