@@ -129,11 +129,18 @@ East link words, written by the builder:
    * - Hit
      - [31:30] ``01``, [29:27] column, [26:25] region, [24] zero, [23:16] tag, [15:0] ToT (the west hit format)
    * - Trailer
-     - [31:30] ``11``, [29:24] zero, [23:16] trigger number, [15:8] truncation flags of columns 7 to 0, [7:0] hit count (saturating at 255)
+     - [31:30] ``11``, [29:24] refused hits of the event over all columns (saturating at 63), [23:16] trigger number, [15:8] truncation flags of columns 7 to 0, [7:0] hit count (saturating at 255)
 
 The header carries only five bits of the trigger number because it is formed
 from the first FIFO word of the event, and a FIFO hit word has room for five.
 The trailer carries the full number.
+
+The trailer's refused-hit field is the sum of the refused counts of the eight
+end markers of the event, saturating at 63: each end marker's count (itself
+saturating at 255) is added as the builder pops it, and the field stays at 63
+once the sum reaches it. A column that refused no hit adds zero. The reader
+of an event so sees how many of its hits the columns refused, beside the
+truncation flags that say which columns refused them.
 
 West link
 ---------

@@ -9,8 +9,9 @@ cells = 62000
 # 2% per rail at 1.25 times the workload's power is 1.6% at that power.
 ir_drop_pct = 1.6
 
+# Power from Metal5 up. Signal wires stay on Metal1 to Metal5 (goals below): the signal ports
+# themselves are bond pads, which the pad cells draw on TopMetal2.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -118,3 +119,17 @@ max = 0
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 14
+
+# Signals on Metal1 to Metal5: no signal or clock wire on the top metals.
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# Outline at RTL freeze: the 2,250 um square die that 53% starting utilization gives.
+[[goal]]
+figure = "die_area_um2"
+max = 5062500
