@@ -84,7 +84,8 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_checks.tcl
 # Placement
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
-# Routed wires come out longer than the estimates: at 0 % an SRAM output reached 117 fF against its 64 fF limit.
+# Repair reads maximum RC, as sign-off does at the slow corner (flow/max_rc.tcl). The margin is for routed wires,
+# which come out longer than the estimates: at 0 % an SRAM output reached 117 fF against its 64 fF limit.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
@@ -93,8 +94,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Scan chains
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# SRAM interface in the pair channels, then the scan chains
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 
 # Clock tree
 # The Liberty fanout limit of 8 binds the clock tree too.
@@ -107,7 +108,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slack_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 
 # Detailed route
 # Fillers follow the router's antenna repair, which needs free sites for its diodes. Decap cells are left out,

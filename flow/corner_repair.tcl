@@ -7,7 +7,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPAIR_IN)
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if { $::env(CORNERS) == "fast" } {
+  source [file join [file dirname [info script]] min_rc.tcl]
+} else {
+  source [file join [file dirname [info script]] max_rc.tcl]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

@@ -1,6 +1,7 @@
 # Timing repair on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+source [file join [file dirname [info script]] max_rc.tcl]
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_fanout.tcl]

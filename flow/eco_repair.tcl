@@ -10,9 +10,21 @@ read_sdc $::env(REPAIR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The final stage's extraction of the same routing. Extraction in this session would drop the router's patches
-# from the database that is routed again below.
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The final stage's extraction of the same routing, with the capacitance spread of sign-off's extraction at this
+# corner (1.12 for maximum RC at the slow corner, 0.88 for minimum RC at the fast one). Extraction in this session
+# would drop the router's patches from the database that is routed again below.
+set spread [expr { $::env(CORNERS) == "fast" ? 0.88 : 1.12 }]
+set spef_file [open $::env(RESULTS_DIR)/6_final.spef]
+set spef [read $spef_file]
+close $spef_file
+if { ![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $spread PF" spef] } {
+  utl::error FLW 130 "6_final.spef has no '*C_UNIT 1 PF' line to scale."
+}
+set corner_spef $::env(RESULTS_DIR)/5_4_eco_$::env(CORNERS).spef
+set spef_file [open $corner_spef w]
+puts -nonewline $spef_file $spef
+close $spef_file
+read_spef $corner_spef
 
 set label "[file rootname [file tail $::env(REPAIR_SDC)]] at $::env(CORNERS)"
 proc slack_line { label } {

@@ -7,3 +7,4 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 source [file join [file dirname [info script]] sram_antenna.tcl]
+source [file join [file dirname [info script]] max_rc.tcl]
