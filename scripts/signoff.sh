@@ -17,7 +17,7 @@ signoff_variant() {
   local name=$1
   shift
   local log=build/signoff_logs/$name.log
-  signoff run signoff/bluffton.toml "$@" --out "build/signoff/$name" > "$log" 2>&1
+  signoff run signoff/bluffton.toml "$@" ${SIGNOFF_ARGS:-} --out "build/signoff/$name" > "$log" 2>&1
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$log" | tail -1)
   # A run limited by --only ends PARTIAL, which passes when nothing of it failed.
@@ -39,7 +39,8 @@ own_check() {
   fi
 }
 
-# The functional and shift runs share the machine, eight and six jobs.
+# The functional and shift runs share the machine, eight and six jobs. SIGNOFF_ARGS=--record writes the figures
+# to runs/signoff.csv.
 signoff_variant bluffton-func -j 8 &
 func_job=$!
 signoff_variant bluffton-shift -D activity=shift -j 6 &

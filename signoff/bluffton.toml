@@ -1,19 +1,17 @@
-include = ["signoff/bluffton.limits.toml", "signoff/activity_$activity.toml"]
+include = ["signoff/bluffton.limits.toml", "signoff/activity_$activity.toml", "signoff/decks_$decks.toml"]
 name = "bluffton-$activity"
 design = "design.json"
 
 # Power variants: -D activity=shift or -D activity=bist
+# Deck variants: -D decks=extra runs the kit's extra DRC rules as well
 [vars]
 activity = "func"
+decks = "release"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/bluffton/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/bluffton/base/6_final.odb"
 gds = "build/gds/bluffton_chip.gds"
-
-# The kit's extra rules take over an hour on this die; they are left out, as at a release of a design of this size.
-[decks]
-extra_rules = false
 
 # Modes
 [[mode]]
