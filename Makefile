@@ -64,21 +64,32 @@ $(RESULTS)/5_4_eco.done: $(RESULTS)/5_3_fillcell.odb
 	  REPAIR_CHECK=hold REPAIR_MARGIN=$(HOLD_MARGIN)
 	touch $@
 
-# Hand-off views: GDS, netlist, SPEF, the SDC of every mode, and LEF and Liberty of each corner
-# Each Liberty view is written in a session of its own corner, because with several corners loaded the fast view
-# gets the slow clock-to-output delays.
+# Hand-off views: GDS, netlist, SPEF of each extraction corner, the SDC of every mode, LEF, and Liberty of each corner
 VIEWS = build/views
+VIEW_CORNERS = slow typ fast
 
 views: final gds
+	$(MAKE) view-files
+
+# The views of the results as they stand, with no flow stage run again
+# Each Liberty view is written in a session of its own corner, because with several corners loaded the fast view
+# gets the slow clock-to-output delays.
+view-files:
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
+	rm -f $(RESULTS)/bluffton_chip.lef $(RESULTS)/bluffton_chip_*.lib $(RESULTS)/bluffton_chip_*.spef
+	for corner in $(VIEW_CORNERS); do \
 	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(RESULTS)/bluffton_chip_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
-	cp $(RESULTS)/bluffton_chip_slow.lib $(RESULTS)/bluffton_chip_fast.lib $(RESULTS)/bluffton_chip.lef $(VIEWS)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_spef.tcl RUN_LOG_NAME_STEM=write_spef
+	cp $(RESULTS)/bluffton_chip_max.spef $(RESULTS)/bluffton_chip_typ.spef $(RESULTS)/bluffton_chip_min.spef $(VIEWS)/
+	cp $(RESULTS)/bluffton_chip.lef $(VIEWS)/
 	cp $(RESULTS)/6_final.v $(VIEWS)/bluffton_chip.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/bluffton_chip.spef
 	cp build/gds/bluffton_chip.gds $(VIEWS)/
 	cp constraints/*.sdc constraints/*.tcl $(VIEWS)/
+
+.PHONY: view-files
 
 # runs/routed.png from the hand-off GDS
 routed-picture: gds
