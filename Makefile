@@ -88,8 +88,29 @@ view-files:
 	cp $(RESULTS)/6_final.v $(VIEWS)/bluffton_chip.v
 	cp build/gds/bluffton_chip.gds $(VIEWS)/
 	cp constraints/*.sdc constraints/*.tcl $(VIEWS)/
+	python3 scripts/check_views.py $(VIEWS)
 
-.PHONY: view-files
+# Copies of the views with a renamed LEF pin and a pin missing from the fast Liberty must each fail the views check.
+VIEW_FAULTS = build/views_faults
+
+views-check-faults:
+	rm -rf $(VIEW_FAULTS)
+	for fault in renamed missing; do \
+	  mkdir -p $(VIEW_FAULTS)/$$fault; \
+	  cp $(VIEWS)/bluffton_chip.v $(VIEWS)/bluffton_chip.lef $(VIEWS)/bluffton_chip_*.lib $(VIEW_FAULTS)/$$fault/ || exit 1; \
+	done
+	sed -i 's/\bwest_data\[3\]/west_dat[3]/' $(VIEW_FAULTS)/renamed/bluffton_chip.lef
+	sed -i '/^    pin("test_bist_fail")/,/^    }$$/d' $(VIEW_FAULTS)/missing/bluffton_chip_fast.lib
+	missed=""; \
+	for fault in "renamed:pin west_data[3] is renamed to west_dat[3]" "missing:pin test_bist_fail (output signal) is missing"; do \
+	  name=$${fault%%:*}; \
+	  python3 scripts/check_views.py $(VIEW_FAULTS)/$$name > $(VIEW_FAULTS)/$$name.txt; status=$$?; \
+	  cat $(VIEW_FAULTS)/$$name.txt; \
+	  test $$status -eq 1 && grep -qF "$${fault#*:}" $(VIEW_FAULTS)/$$name.txt || missed="$$missed $$name"; \
+	done; \
+	test -z "$$missed" || { echo "Faults not caught:$$missed"; exit 1; }
+
+.PHONY: view-files views-check-faults
 
 # runs/routed.png from the hand-off GDS
 routed-picture: gds
