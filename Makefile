@@ -110,7 +110,11 @@ views-check-faults:
 	done; \
 	test -z "$$missed" || { echo "Faults not caught:$$missed"; exit 1; }
 
-.PHONY: view-files views-check-faults
+# doc/pad_map.rst from the routed database as it stands
+pad-map:
+	openroad -no_init -no_splash -exit -threads 1 -python scripts/pad_map.py $(RESULTS)/6_final.odb doc/pad_map.rst
+
+.PHONY: view-files views-check-faults pad-map
 
 # runs/routed.png from the hand-off GDS
 routed-picture: gds
