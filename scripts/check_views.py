@@ -193,7 +193,7 @@ def compare(view, expected, found, findings, supplies_optional):
         if not same(expected[name], found[name]):
             stated = " ".join(way for way in found[name] if way)
             findings.append(f"{view}: pin {name} is {stated} in the view, {' '.join(expected[name])} in the netlist")
-    return len(set(carried) & set(found))
+    return sum(1 for name in set(carried) & set(found) if same(expected[name], found[name]))
 
 
 def main():
