@@ -88,6 +88,16 @@ routed-picture: gds
 signoff: final gds
 	bash scripts/signoff.sh
 
+# doc/power.rst and its drop maps from the last sign-off. A mode without power or IR figures fails the target;
+# POWER_DOC_FLAGS=--allow-missing lists it as not measured instead.
+SIGNOFF_OUT = build/signoff
+
+power-doc:
+	python3 scripts/ir_report.py $(SIGNOFF_OUT)/bluffton-func $(SIGNOFF_OUT)/bluffton-shift \
+	  $(SIGNOFF_OUT)/bluffton-bist $(POWER_DOC_FLAGS)
+
+.PHONY: power-doc
+
 floorplan-check: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
