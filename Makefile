@@ -96,7 +96,11 @@ power-doc:
 	python3 scripts/ir_report.py $(SIGNOFF_OUT)/bluffton-func $(SIGNOFF_OUT)/bluffton-shift \
 	  $(SIGNOFF_OUT)/bluffton-bist $(POWER_DOC_FLAGS)
 
-.PHONY: power-doc
+# doc/port_slack.rst, the slack of the link and tester ports, from the last functional sign-off
+port-doc:
+	python3 scripts/port_slack.py $(SIGNOFF_OUT)/bluffton-func
+
+.PHONY: power-doc port-doc
 
 floorplan-check: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
