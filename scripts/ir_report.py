@@ -316,8 +316,8 @@ def draw_mode(run, die, limit_pct, path):
     text(image, margin, 12, title)
     text(image, margin, 38, f"limit {limit_pct:g} % of {volts:g} V = {limit_pct / 100 * volts * 1000:.1f} mV")
 
-    for number, rail in enumerate(rails):
-        left = margin + number * (panel + gap)
+    for index, rail in enumerate(rails):
+        left = margin + index * (panel + gap)
         raster = drop_raster(rail["points"], np.array(die), panel)
         shades = np.clip(raster / top * (SHADES - 1), 0, SHADES - 1)
         tile = np.where(np.isnan(raster), PALE, np.nan_to_num(shades)).astype(np.uint8)
