@@ -73,17 +73,17 @@ views: final gds
 	$(MAKE) view-files
 
 # The views of the results as they stand, with no flow stage run again
-# Each Liberty view is written in a session of its own corner, because with several corners loaded the fast view
-# gets the slow clock-to-output delays.
+# Each Liberty view is written in a session of its own corner, on that corner's SPEF, because with several corners
+# loaded the fast view gets the slow clock-to-output delays.
 view-files:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	rm -f $(RESULTS)/bluffton_chip.lef $(RESULTS)/bluffton_chip_*.lib $(RESULTS)/bluffton_chip_*.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_spef.tcl RUN_LOG_NAME_STEM=write_spef
 	for corner in $(VIEW_CORNERS); do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner || exit 1; \
 	  cp $(RESULTS)/bluffton_chip_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_spef.tcl RUN_LOG_NAME_STEM=write_spef
 	cp $(RESULTS)/bluffton_chip_max.spef $(RESULTS)/bluffton_chip_typ.spef $(RESULTS)/bluffton_chip_min.spef $(VIEWS)/
 	cp $(RESULTS)/bluffton_chip.lef $(VIEWS)/
 	cp $(RESULTS)/6_final.v $(VIEWS)/bluffton_chip.v
