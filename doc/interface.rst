@@ -232,7 +232,7 @@ Where requests meet
    * - A hit that follows its trigger in the stream is stored before the trigger is broadcast
      - Order free: it may join the event
    * - The token grants a hit with fewer than two FIFO words free after it
-     - The hit is refused, counted and flagged in the end marker
+     - The hit is refused, counted, flagged in the end marker and added to the refused-hit field of the trailer
    * - A trigger is decoded with 16 outstanding
      - It is dropped and counted, and its trigger number is used up
    * - The trigger at the head has waited more than 120 crossings

@@ -51,6 +51,7 @@ module builder (
   logic [COLUMNS-1:0] column_done;
   logic [COLUMNS-1:0] truncated;
   logic [7:0]         hit_count;
+  logic [5:0]         refused_hits;
   logic [7:0]         event_number;
   logic [7:0]         last_number;
   logic               last_valid;
@@ -100,9 +101,23 @@ module builder (
   assign queue_header = !in_event && !head_valid[0] && (&fifo_empty) && queue_valid && !(last_valid && (last_number == queue_number)) && register_free;
 
   // Trailer
-  logic trailer_load;
+  logic        trailer_load;
+  logic [10:0] refused_popped;
+  logic [11:0] refused_sum;
 
   assign trailer_load = in_event && event_complete && register_free;
+
+  // Refused counts of the end markers popped in this cycle
+  always_comb begin
+    refused_popped = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      if (marker_pop[column]) begin
+        refused_popped = refused_popped + 11'(head_word[column][7:0]);
+      end
+    end
+  end
+
+  assign refused_sum = 12'(refused_hits) + 12'(refused_popped);
 
   // Output word
   logic [1:0]  hit_region;
@@ -128,7 +143,7 @@ module builder (
       word <= east_hit;
     end else if (trailer_load) begin
       word_valid <= 1'b1;
-      word <= {EAST_TRAILER, 6'd0, event_number, truncated, hit_count};
+      word <= {EAST_TRAILER, refused_hits, event_number, truncated, hit_count};
     end else if (word_taken) begin
       word_valid <= 1'b0;
     end
@@ -152,12 +167,14 @@ module builder (
       column_done <= '0;
       truncated <= '0;
       hit_count <= '0;
+      refused_hits <= '0;
       event_number <= '0;
     end else if (queue_header || column_header) begin
       in_event <= 1'b1;
       column_done <= '0;
       truncated <= '0;
       hit_count <= '0;
+      refused_hits <= '0;
     end else if (trailer_load) begin
       in_event <= 1'b0;
     end else begin
@@ -170,6 +187,7 @@ module builder (
       if (hit_pop && (hit_count != 8'hFF)) begin
         hit_count <= hit_count + 8'd1;
       end
+      refused_hits <= (refused_sum > 12'd63) ? 6'd63 : refused_sum[5:0];
       if (marker_pop[0]) begin
         event_number <= head_word[0][23:16];
       end
