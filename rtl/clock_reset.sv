@@ -110,6 +110,20 @@ module clock_reset (
     .clk_out(clk_group[3])
   );
 
+  // Shift pulse order
+  // Sampled at a core_clk edge, clk_group shows the group that pulsed in the
+  // half period just ended. The tester enters shift with core_clk stopped low,
+  // so we expect no pulse before the first rising edge, then one group per half
+  // period in the order 0, 1, 2, 3, which puts the pulses 12.5 ns apart in the
+  // 50 ns shift cycle. High halves carry groups 0 and 2, low halves 1 and 3.
+  shift_pulse_high: assert property (@(negedge core_clk) disable iff (!shift_mode)
+      clk_group == (!$past(shift_mode) ? 4'b0001 : ($past(clk_group) == 4'b0001) ? 4'b0100 : 4'b0001))
+    else $error("shift: group clocks %b in a high half period, expected group 0 first, then 2 and 0 in turn", $sampled(clk_group));
+
+  shift_pulse_low: assert property (@(posedge core_clk) disable iff (!shift_mode)
+      clk_group == (!$past(shift_mode) ? 4'b0000 : ($past(clk_group) == 4'b0010) ? 4'b1000 : 4'b0010))
+    else $error("shift: group clocks %b in a low half period, expected none first, then 1 and 3 in turn", $sampled(clk_group));
+
   // Test muxes of the west and SPI clocks
   clock_mux u_mux_west (
     .clk_0(west_clk_pad),
