@@ -284,7 +284,7 @@ the first FIFO word of the event in column 0. When it is idle, every FIFO is
 empty and the queue holds a trigger, it forms the header directly from the
 head of the queue, which is the path that sets the trigger latency. It then
 pops each column up to and including its end marker and writes the trailer
-with the column truncation flags and the hit count.
+with the column truncation flags, the hit count and the sum of the end markers' refused counts.
 
 The builder hands words to ``east_tx`` through a one-word register and does not
 stall the columns. Events wait in the column FIFOs while the east link is busy.
