@@ -51,7 +51,7 @@ module builder (
   logic [COLUMNS-1:0] column_done;
   logic [COLUMNS-1:0] truncated;
   logic [7:0]         hit_count;
-  logic [5:0]         refused_hits;
+  logic [COLUMNS-1:0][5:0] column_refused;
   logic [7:0]         event_number;
   logic [7:0]         last_number;
   logic               last_valid;
@@ -101,23 +101,22 @@ module builder (
   assign queue_header = !in_event && !head_valid[0] && (&fifo_empty) && queue_valid && !(last_valid && (last_number == queue_number)) && register_free;
 
   // Trailer
-  logic        trailer_load;
-  logic [10:0] refused_popped;
-  logic [11:0] refused_sum;
+  // Each column's refused count is kept from its end marker and summed only for the trailer, because an adder
+  // behind the marker pops missed the core clock period at global route.
+  logic       trailer_load;
+  logic [8:0] refused_total;
+  logic [5:0] refused_hits;
 
   assign trailer_load = in_event && event_complete && register_free;
 
-  // Refused counts of the end markers popped in this cycle
   always_comb begin
-    refused_popped = '0;
+    refused_total = '0;
     for (int column = 0; column < COLUMNS; column++) begin
-      if (marker_pop[column]) begin
-        refused_popped = refused_popped + 11'(head_word[column][7:0]);
-      end
+      refused_total = refused_total + 9'(column_refused[column]);
     end
   end
 
-  assign refused_sum = 12'(refused_hits) + 12'(refused_popped);
+  assign refused_hits = (refused_total > 9'd63) ? 6'd63 : refused_total[5:0];
 
   // Output word
   logic [1:0]  hit_region;
@@ -167,14 +166,14 @@ module builder (
       column_done <= '0;
       truncated <= '0;
       hit_count <= '0;
-      refused_hits <= '0;
+      column_refused <= '0;
       event_number <= '0;
     end else if (queue_header || column_header) begin
       in_event <= 1'b1;
       column_done <= '0;
       truncated <= '0;
       hit_count <= '0;
-      refused_hits <= '0;
+      column_refused <= '0;
     end else if (trailer_load) begin
       in_event <= 1'b0;
     end else begin
@@ -182,12 +181,12 @@ module builder (
       for (int column = 0; column < COLUMNS; column++) begin
         if (marker_pop[column]) begin
           truncated[column] <= head_word[column][30];
+          column_refused[column] <= (head_word[column][7:6] != 2'b00) ? 6'd63 : head_word[column][5:0];
         end
       end
       if (hit_pop && (hit_count != 8'hFF)) begin
         hit_count <= hit_count + 8'd1;
       end
-      refused_hits <= (refused_sum > 12'd63) ? 6'd63 : refused_sum[5:0];
       if (marker_pop[0]) begin
         event_number <= head_word[0][23:16];
       end
