@@ -58,9 +58,12 @@ final: route
 	$(MAKE) $(RESULTS)/5_4_eco.done
 	$(ORFS) finish
 
+# Slew and capacitance keep 10 % in hand for the rerouted nets, and setup 0.1 ns, on sign-off's extraction corner.
+ECO_SETUP_MARGIN = 0.1
+
 $(RESULTS)/5_4_eco.done: $(RESULTS)/5_3_fillcell.odb
 	$(ECO) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_design REPAIR_SDC=$(CURDIR)/constraints/func.sdc \
-	  REPAIR_CHECK=design REPAIR_MARGIN=10
+	  REPAIR_CHECK=design REPAIR_MARGIN=10 SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	$(ECO) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_hold REPAIR_SDC=$(CURDIR)/constraints/func.sdc \
 	  REPAIR_CHECK=hold REPAIR_MARGIN=$(HOLD_MARGIN)
 	touch $@

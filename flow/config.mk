@@ -102,6 +102,9 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+# Detailed routing and maximum-RC extraction took 0.29 ns of setup from the global-route estimate (variant chan, a
+# reset tree into the channel flops), so the flow's setup repair keeps 0.3 ns in hand.
+export SETUP_SLACK_MARGIN = 0.3
 # Timing repair follows in the hook, once the constraints are read again with propagated clocks.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl

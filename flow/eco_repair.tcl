@@ -33,6 +33,7 @@ proc slack_line { label } {
 }
 puts "before the ECO, [slack_line $label]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
 # Cells in place stay where they are; only new and resized cells move.
@@ -56,6 +57,7 @@ if { $::env(REPAIR_CHECK) == "hold" } {
   repair_timing -hold -hold_margin $::env(REPAIR_MARGIN) -verbose
 } else {
   repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 }
 
 set unchanged {}
