@@ -331,9 +331,11 @@ module bluffton_tb;
   int bytes_after_busy = 0;
   int max_bytes_after_busy = 0;
   int events_dropped_partial = 0;
+  logic [31:0] east_log[$];
 
   task automatic east_word(logic [31:0] word, real t);
     east_words_seen++;
+    east_log.push_back(word);
     last_east_t = t;
     case (word[31:30])
       2'b10: begin
@@ -1012,46 +1014,270 @@ module bluffton_tb;
     expect_reg(REG_BIST_FAIL, 0, "BIST_FAIL after traffic");
   endtask
 
+  // Reset sweeps. Random words run up to each reset. A little before it the hits change to the probe tag and the
+  // words to whole ones, so the reset meets a word at a known cycle, and a hit taken in during the reset would
+  // turn up in the probe event.
+  bit stream_on = 1'b0;
+  bit stream_busy = 1'b0;
+  int stream_tag = -1;
+  int probe_number = 0;
+  int probe_tag = 0;
+  int probe_tot = 0;
+
+  // column 7 region 3 is kept for the probe hits
+  function automatic void random_place(output int column, output int region);
+    do begin
+      column = $urandom % 8;
+      region = $urandom % 4;
+    end while (column == 7 && region == 3);
+  endfunction
+
+  task automatic random_word();
+    int column;
+    int region;
+    int kind;
+    int tag;
+    int number;
+    random_place(column, region);
+    tag = (stream_tag >= 0) ? stream_tag : crossing();
+    kind = $urandom % 16;
+    if (stream_tag < 0 && kind < 2 && crossing() >= 16) begin
+      send_trigger(crossing() - 12, number);
+    end else if (kind == 2) begin
+      send_idle_word();
+    end else if (kind == 3) begin
+      send_malformed($urandom % 2, tag);
+    end else if (kind == 4 && stream_tag < 0) begin
+      send_cut({2'b01, 3'(column), 2'(region), 1'b0, 8'(tag), 16'($urandom)}, 1 + $urandom % 3);
+      send_hit(column, region, tag);
+    end else begin
+      send_hit(column, region, tag);
+    end
+  endtask
+
+  task automatic random_stream();
+    stream_busy = 1'b1;
+    while (stream_on) random_word();
+    stream_busy = 1'b0;
+  endtask
+
+  // Random traffic, then whole words with the probe tag, returning at the edge that takes the frame of one. A
+  // negative tag puts the probe 12 crossings ahead, more than WINDOW, so the probe trigger drops every hit of the
+  // random phase. The model only looks 1,000 cycles ahead for the trigger that drops a hit, and the next trigger
+  // after the probe comes later than that.
+  task automatic stream_start(int tag, output real frame_t);
+    stream_tag = -1;
+    stream_on = 1'b1;
+    fork
+      random_stream();
+    join_none
+    #(400 + $urandom % 600);
+    stream_tag = (tag >= 0) ? tag : crossing() + 12;
+    #(100);
+    @(posedge west_clk iff west_frame === 1'b1);
+    frame_t = $realtime;
+  endtask
+
+  task automatic stream_stop();
+    stream_on = 1'b0;
+    wait (!stream_busy);
+  endtask
+
+  // rst_n low for its minimum length; the link takes no word from the fall until link_ready
+  task automatic rst_n_pulse();
+    real t_fall;
+    t_fall = $realtime;
+    rst_n = 1'b0;
+    never_lo.push_back(t_fall);
+    never_hi.push_back(NEVER);
+    discard_until = t_fall + 1.0;
+    model.epoch_start(t_fall + CHIP_RESET_NS, 1'b1);
+    #(CHIP_RESET_NS);
+    rst_n = 1'b1;
+    model.restart_clock($realtime + 2.0 * period);
+    restart_crossings();
+    discard_until = $realtime + 4.0 * period;
+  endtask
+
+  // The core side of the link leaves reset after core_edges core_clk edges and west_rx after two more west_clk
+  // edges, so the next west_clk edge is the first that takes a frame.
+  task automatic link_ready(int core_edges);
+    repeat (core_edges) @(posedge core_clk);
+    repeat (2) @(posedge west_clk);
+    never_hi[never_hi.size() - 1] = $realtime + 2.0 * WEST_HALF - 1.0;
+  endtask
+
+  // probe hit in column 7 region 3 and its trigger
+  task automatic send_probe(int tag);
+    east_log.delete();
+    probe_tag = tag & 255;
+    probe_tot = hit_serial & 16'hffff;
+    send_hit(7, 3, tag);
+    send_trigger(tag, probe_number);
+  endtask
+
+  // index of the trailer of an event in east_log, or -1 if none comes within 4 us
+  task automatic await_trailer(int number, output int trailer_at);
+    trailer_at = -1;
+    for (int k = 0; k < 200 && trailer_at < 0; k++) begin
+      #(20);
+      foreach (east_log[i])
+        if (trailer_at < 0 && east_log[i][31:30] == 2'b11 && east_log[i][23:16] == number) trailer_at = i;
+    end
+  endtask
+
+  task automatic expect_probe(string what);
+    int trailer_at;
+    bit found;
+    await_trailer(probe_number, trailer_at);
+    if (trailer_at < 0) begin
+      fail($sformatf("no event for probe trigger %0d %s", probe_number, what));
+      return;
+    end
+    found = 1'b0;
+    for (int i = trailer_at - 1; i >= 0 && east_log[i][31:30] != 2'b10; i--)
+      if (east_log[i] == {2'b01, 3'd7, 2'd3, 1'b0, 8'(probe_tag), 16'(probe_tot)}) found = 1'b1;
+    if (!found)
+      fail($sformatf("probe hit tag %0d tot %04h missing from event %0d %s", probe_tag, probe_tot, probe_number, what));
+  endtask
+
+  // LINK_RESET set and cleared by two writes in a row, its shortest length over SPI. The set write is placed so
+  // that the reset starts offset ns into a west word. With first_word the probe comes in the first west cycle
+  // after the reset, otherwise whole words run on across the release and the probe follows them.
+  task automatic sweep_link_reset(real offset, bit first_word);
+    real frame_t;
+    real start;
+    real t24;
+    int tag;
+    int value;
+    stream_start(-1, frame_t);
+    tag = stream_tag;
+    start = frame_t + offset - 23.5 * SPI_PERIOD - 3.5 * period;
+    while (start < $realtime + 1.0) start += 8.0 * WEST_HALF;
+    #(start - $realtime);
+
+    // the reset starts at the fourth core edge after the 24th SPI edge
+    t24 = start + 23.5 * SPI_PERIOD;
+    maybe_lo.push_back(t24 + 3.0 * period - 60.0);
+    maybe_hi.push_back(t24 + 4.0 * period);
+    never_lo.push_back(t24 + 4.0 * period);
+    never_hi.push_back(NEVER);
+    spi_write(REG_CONTROL, 1);
+
+    t24 = $realtime + 23.5 * SPI_PERIOD;
+    fork
+      spi_write(REG_CONTROL, 0);
+      begin
+        if (first_word) begin
+          #(t24 - 45.0 - $realtime);
+          stream_stop();
+        end
+        #(t24 - $realtime);
+        link_ready(4);
+        if (!first_word) begin
+          #(60);
+          stream_stop();
+        end
+        set_crossing(tag);
+        send_probe(tag);
+      end
+    join
+    spi_read(REG_STATUS, value);
+    if (value[4:3] != 2'b00) fail($sformatf("STATUS %04h right after the link reset", value));
+    expect_probe($sformatf("after a link reset %0.1f ns into a word", offset));
+
+    // The crossing counter stood still through the SPI accesses, so the next tags follow the probe's, far enough
+    // on that the next trigger (12 crossings back) still comes after the probe trigger.
+    set_crossing(tag + 13);
+  endtask
+
+  // rst_n falls offset ns into a west word; ID is read from the first core cycle after it rises
+  task automatic sweep_chip_reset(real offset, bit first_word);
+    real frame_t;
+    stream_start(3, frame_t);
+    #(frame_t + 8.0 * WEST_HALF + offset - $realtime);
+    fork
+      rst_n_pulse();
+      if (first_word) begin
+        #(CHIP_RESET_NS - 45.0);
+        stream_stop();
+      end
+    join
+    fork
+      begin
+        @(negedge core_clk);
+        expect_reg(REG_ID, 16'hB1EC, "ID from the first core cycle after rst_n");
+      end
+      begin
+        link_ready(3);
+        if (!first_word) begin
+          #(60);
+          stream_stop();
+        end
+        set_crossing(3);
+        send_probe(3);
+      end
+    join
+    expect_probe($sformatf("after rst_n fell %0.1f ns into a word", offset));
+  endtask
+
+  // rst_n falls in core cycle `cycle` after the 24th SPI edge of a write, while its request crosses into the core;
+  // the write to CONTROL raises LINK_RESET, so that case has both resets together
+  task automatic sweep_crossing(int address, int value, int cycle);
+    real frame_t;
+    real start;
+    real t24;
+    int unused;
+    stream_start(3, frame_t);
+    start = frame_t - 23.5 * SPI_PERIOD;
+    while (start < $realtime + 1.0) start += 8.0 * WEST_HALF;
+    #(start - $realtime);
+    t24 = start + 23.5 * SPI_PERIOD;
+    fork
+      spi_transfer(1'b0, address, value, unused);
+      begin
+        #(t24 - $realtime);
+        repeat (cycle) @(posedge core_clk);
+        #(1.0);
+        fork
+          rst_n_pulse();
+          begin
+            #(CHIP_RESET_NS - 45.0);
+            stream_stop();
+          end
+        join
+        link_ready(3);
+        send_probe(3);
+      end
+    join
+    expect_reg(address, (address == REG_WINDOW) ? 8 : 0, $sformatf("register %02h after rst_n in cycle %0d of its write", address, cycle));
+    expect_probe($sformatf("after rst_n in cycle %0d of a write to %02h", cycle, address));
+  endtask
+
   // resets alone and together in mid-traffic, swept across a west word and an SPI transfer
   task automatic run_resets();
     int value;
     power_up();
+
+    // link reset alone, started in 5 ns steps over a west word; the free run is off so that now waits for the probe
+    write_step(0);
+    for (int k = 0; k < 8; k++) sweep_link_reset(k * 5.0 + ($urandom % 40) / 10.0, k % 2 == 0);
+    west_idle(2);
+    wait_drain(500.0, 20000.0);
+    check_all_counters();
+
+    // chip reset alone over a west word, then in each core cycle of a write's crossing, alone and with LINK_RESET
+    for (int k = 0; k < 8; k++) sweep_chip_reset(k * 5.0 + ($urandom % 40) / 10.0, k % 2 == 0);
+    for (int cycle = 0; cycle < 5; cycle++) sweep_crossing(REG_WINDOW, 16'h2a, cycle);
+    for (int cycle = 0; cycle < 5; cycle++) sweep_crossing(REG_CONTROL, 1, cycle);
+    west_idle(2);
+    wait_drain(500.0, 20000.0);
+
     traffic_on = 1'b1;
     traffic_triggers = 1'b1;
     fork
       background();
     join_none
-    #(1500);
-
-    // chip reset swept over the four west cycles of a word, an access in the first cycle after
-    for (int k = 0; k < 4; k++) begin
-      traffic_triggers = 1'b0;
-      #(300);
-      @(posedge west_clk);
-      #(k * 10 + ($urandom % 9));
-      traffic_tag_offset = 14;
-      chip_reset(CHIP_RESET_NS);
-      @(negedge core_clk);
-      fork
-        expect_reg(REG_ID, 16'hB1EC, "ID right after chip reset");
-        begin
-          #(300);
-          traffic_tag_offset = 0;
-          traffic_triggers = 1'b1;
-        end
-      join
-      #(1200 + ($urandom % 400));
-    end
-
-    // link reset alone: words taken in meanwhile never appear
-    traffic_triggers = 1'b0;
-    #(200);
-    traffic_tag_offset = 16;
-    write_control(1, 0);
-    write_control(0, 1);
-    traffic_tag_offset = 0;
-    expect_reg(REG_CONTROL, 0, "CONTROL after the link reset");
-    traffic_triggers = 1'b1;
     #(1500);
 
     // event-path reset alone, its edges swept over a west word
