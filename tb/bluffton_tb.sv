@@ -705,6 +705,70 @@ module bluffton_tb;
     west_idle(4);
     wait_drain(400.0, 20000.0);
     check_all_counters();
+    stale_sweep();
+  endtask
+
+  // Stale bit against the trigger broadcast. With the free run off, a hit 24 crossings ahead moves now one crossing
+  // a cycle, and the trigger right behind it in the stream is decoded `offset` cycles after now has passed its tag
+  // by 121, or one cycle earlier, since two link words are decoded four or five cycles apart. Every column holds
+  // one hit of that tag. The event must be whole and clean, or empty with every column flagged.
+  task automatic stale_sweep();
+    int base;
+    real t;
+    write_step(0);
+
+    // hits 64 crossings apart take now twice round, so every older entry ages out and now ends on base
+    base = crossing();
+    for (int k = 1; k <= 8; k++) begin
+      send_hit(k - 1, 3, base + 64 * k);
+      west_idle(16);
+    end
+
+    for (int pass = 0; pass < 3; pass++) begin
+      bit empty_seen;
+      empty_seen = 1'b0;
+      for (int offset = -5; offset <= 2; offset++) begin
+        int tag;
+        int number;
+        int trailer_at;
+        logic [7:0] columns;
+        logic [7:0] flags;
+        bit whole;
+        bit empty;
+        tag = base - 117 - offset;
+        for (int c = 0; c < 8; c++) send_hit(c, (offset + 5) % 3, tag);
+        for (int b = $urandom % 4; b > 0; b--) west_byte(1'b0, 8'($urandom), t);
+        east_log.delete();
+        send_hit((offset + 5) % 8, 3, base + 24);
+        send_trigger(tag, number);
+        base += 24;
+        west_idle(4);
+        await_trailer(number, trailer_at);
+        if (trailer_at < 0) begin
+          fail($sformatf("stale sweep offset %0d: no event for trigger %0d", offset, number));
+          continue;
+        end
+        columns = '0;
+        for (int i = trailer_at - 1; i >= 0 && east_log[i][31:30] != 2'b10; i--)
+          columns[east_log[i][29:27]] = 1'b1;
+        flags = east_log[trailer_at][15:8];
+        whole = (columns == 8'hff) && (flags == 8'h00);
+        empty = (columns == 8'h00) && (flags == 8'hff);
+        $display("stale: pass %0d offset %0d trigger %0d hit columns %02h flags %02h", pass, offset, number, columns, flags);
+        if (!whole && !empty)
+          fail($sformatf("stale sweep offset %0d: event %0d has hits in columns %02h and flags %02h", offset, number, columns, flags));
+        else if (offset <= -3 && !whole)
+          fail($sformatf("stale sweep offset %0d: event %0d empty, expected whole", offset, number));
+        else if (offset >= 1 && !empty)
+          fail($sformatf("stale sweep offset %0d: event %0d whole, expected empty and flagged", offset, number));
+        else if (whole && empty_seen)
+          fail($sformatf("stale sweep offset %0d: event %0d whole after an empty one at a lower offset", offset, number));
+        if (empty) empty_seen = 1'b1;
+      end
+    end
+    west_idle(4);
+    wait_drain(400.0, 20000.0);
+    check_all_counters();
   endtask
 
   task automatic run_spi();
