@@ -1292,6 +1292,10 @@ module bluffton_tb;
     real start;
     real t24;
     int unused;
+
+    // Three transfers a case, so the request toggle is left high at the fall in every other case. A held request
+    // that outlived rst_n would then be taken again after it.
+    expect_reg(address, (address == REG_WINDOW) ? 8 : 0, $sformatf("register %02h before its write", address));
     stream_start(3, frame_t);
     start = frame_t - 23.5 * SPI_PERIOD;
     while (start < $realtime + 1.0) start += 8.0 * WEST_HALF;
