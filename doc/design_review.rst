@@ -113,7 +113,7 @@ specification in the same way. Test plan details are in ``testplan.rst``.
      - serious
      - A trigger held in the queue behind a full FIFO loses its hits to the age rule and, if served after 256 crossings, collects hits of a later crossing with no flag set.
      - A queued trigger becomes stale once the counter passes its tag by more than 120. Columns match nothing for it and set the truncation flag.
-     - ``test=queue_full`` (stale trigger case)
+     - ``test=queue_full`` (stale trigger case), stale sweep of ``test=expiry`` (fails, a trigger that goes stale one cycle after it is decoded is served and flagged)
    * - DR-20
      - serious
      - The event-path reset, and BIST with it, did not reset ``west_rx`` and the west FIFO, so eight words taken in during the reset were processed afterwards, with hits up to 44 us old.

@@ -195,13 +195,33 @@ nothing and writes an end marker without the truncation flag. The 6-step trace
 is a hit, its trigger accepted, the column seeing the tag pass, the entry
 expiring, the column starting the trigger and writing a clean end marker. The
 event loses a hit with no flag. Letting the column also truncate when its own
-copy of the counter has passed the tag passes (``stale_at_column``). The
-design reaches the same result by its timing. The queue judges staleness from
-the current ``now``, while the regions see ``now`` three cycles later through
-``trig_bcast`` and the column copy register, together with the stale bit, so a
-column never sees a tag pass before the stale bit of its trigger arrives. A
-bench case that sweeps the cycle in which the counter passes a queued
-trigger's tag by 121 across its broadcast has not been written yet.
+copy of the counter has passed the tag passes (``stale_at_column``).
+
+The design has no such column check and relies on the order in which the stale
+bit and the counter reach a column. A bench sweep in ``test=expiry`` checks
+that order. With the free run off, a hit 24 crossings ahead moves ``now`` one
+crossing a cycle, and the trigger right behind it in the stream is decoded
+from five cycles before to two cycles after ``now`` passes its tag by 121.
+The trigger goes into an empty queue, every column holds one hit of its tag,
+and the sweep runs three times. Two link words are decoded four or five cycles
+apart, so each step is known to within one cycle. Every event must be whole
+with no flag, or empty with all eight columns flagged. The sweep does not cover
+a trigger that goes stale while it waits behind others, a column that is part
+way through a long service when the stale bit arrives, or the free run.
+
+The sweep fails on the current design. A trigger decoded one cycle before the
+pass, with ``now`` 120 crossings past its tag, comes out with all eight hits
+and all eight truncation flags. The queue registers the stale bit once before
+the two ``trig_bcast`` stages, so the bit reaches the column copy four cycles
+after ``now`` passes the tag. The regions see the pass after three. In the
+cycle between, the column starts the trigger as a fresh one. Its hit is in
+service, so the age rule spares it, and it is written. The end marker in the
+next cycle then carries the flag. No hit is lost without a flag, so the
+``stale_queue_only`` outcome does not occur. But the event mixes served hits
+with the stale flags, which the specification rules out, and in a column with
+more than one hit the rest expire behind the flag. A scratch copy of
+``column`` that holds the stale bit from the start of a service to its end
+marker passed the sweep. The case is listed as open in the test plan.
 
 Builder pipeline
 ~~~~~~~~~~~~~~~~

@@ -42,10 +42,16 @@ counted an error.
    * - ``expiry``
      - ``WINDOW`` 127, a 100 MHz crossing counter with ``CROSSING_STEP`` to
        match, triggers 152 crossings apart, no hit over 121 to 127 crossings
-       after a probe hit, and 240 crossings with no hit at all
+       after a probe hit, and 240 crossings with no hit at all; then, with the
+       free run off, 24 triggers into an empty queue, each decoded 5 cycles
+       before to 2 cycles after ``now`` passes its tag by 121, with one hit of
+       the tag in every column
      - old hits are gone when a trigger 256 crossings later carries their tag,
-       fresh hits of that tag are present
-     - DR-1, DR-18
+       fresh hits of that tag are present; each swept event is whole and clean
+       (always up to 3 cycles before the pass) or empty with all eight columns
+       flagged (always from 1 cycle after), never whole after an empty one and
+       never a mix (fails, see below)
+     - DR-1, DR-18, DR-19
    * - ``spi``
      - register access in the first core cycle after the chip reset and 100 ns
        after every ``spi_cs_n`` rise, transfers cut by ``spi_cs_n`` and by the
@@ -91,12 +97,19 @@ counted an error.
        traffic after BIST correct
      - DR-10, DR-20
    * - ``resets``
-     - background traffic with the chip reset (100 ns) swept over the four
-       ``west_clk`` cycles of a word, ``LINK_RESET`` alone, ``EVENT_RESET``
-       alone, both together and the chip reset while both are held, SPI
-       transfers cut by ``spi_cs_n``
-     - an access in the first cycle after each reset, words sent during a reset
-       never appear, east outputs low in reset, counters after the last reset
+     - random words (hits, triggers, idle, malformed and cut words) before each
+       reset; ``LINK_RESET`` set and cleared by two writes in a row, starting at
+       8 points 5 ns apart in a west word; the chip reset (100 ns) falling at 8
+       points of a word, and in each of core cycles 0 to 4 after the 24th SPI
+       edge of a ``WINDOW`` write and of a ``LINK_RESET`` write (both resets
+       together); then ``EVENT_RESET`` alone over a word, both together with
+       the chip reset while both are held, SPI transfers cut by ``spi_cs_n``
+     - a probe hit and its trigger in the first ``west_clk`` cycle after the
+       reset ends (every other link and word case lets words run across the
+       release instead), whose event must hold the hit; ``ID``, ``STATUS`` or
+       the written register read in the first access after each reset; words
+       sent while a reset holds the link never appear; east outputs low in
+       reset; counters after the link resets and after the last reset
      - DR-6, DR-20, reset requirement
    * - ``shift``
      - ``test_mode`` and ``test_scan_en`` under the tester protocol, 4 us of
@@ -105,6 +118,36 @@ counted an error.
      - the chip works again after the shift (ID, events, counters); activity
        for shift power
      - DR-5 protocol
+
+Planted faults and open failures
+--------------------------------
+
+Each reset check was run once on a scratch copy of the RTL with a fault
+planted, and ``test=resets`` failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Failure
+   * - reset synchronizers release one edge later
+     - the 18 probes sent in the first west cycle after a reset are lost (``probe
+       hit tag 139 tot 0075 missing from event 3 after a link reset``)
+   * - ``LINK_RESET`` kept off ``west_rx`` and the write side of ``west_fifo``
+     - hits sent while the link reset holds turn up in the probe events (``event
+       3 (tag 139) holds hit col 0 region 3 tag 139 tot 0044, which does not
+       belong to it``)
+   * - SPI held request not cleared by ``rst_n``
+     - the write cut by the chip reset is taken after it (``register 02 after
+       rst_n in cycle 0 of its write reads 002a, expected 0008``)
+
+The stale sweep of ``test=expiry`` fails on the current design, and the run is
+left failing. A trigger decoded one cycle before ``now`` passes its tag by 121
+comes out with all eight hits and all eight truncation flags (``stale sweep
+offset -1: event 11 has hits in columns ff and flags ff``). The stale bit
+reaches the column copy one cycle after the regions see the pass, as explained
+under "Stale bit skew" in ``model.rst``. The timing argument there had taken
+the two as arriving together.
 
 Mutants
 -------
