@@ -60,6 +60,8 @@ module column #(
   // kept as a flop, computed from next-cycle values, to keep the compare out of
   // the token path.
   logic copy_phase;
+  logic service;
+  logic serving;
   logic phase_differs_done;
   logic phase_differs_copy;
 
@@ -80,17 +82,17 @@ module column #(
         copy_number <= trigger_number;
         copy_phase <= trigger_phase;
         copy_tag <= trigger_tag;
-        copy_stale <= trigger_stale;
+        // The stale bit is held while a service runs, so a trigger that ages past the limit during its
+        // service does not get its end marker flagged after its hits were written.
+        if (!(service && !end_write)) begin
+          copy_stale <= trigger_stale;
+        end
         trigger_seen <= 1'b1;
       end
       copy_now_tag <= now_tag;
       copy_new <= trigger_valid && (end_write ? phase_differs_copy : phase_differs_done);
     end
   end
-
-  // Regions
-  logic service;
-  logic serving;
 
   // Once started, a trigger keeps two words free to its end marker, because a
   // hit is taken only with three free, so free_words needs no start flag.
