@@ -13,3 +13,4 @@ balance,rtl at e890b61,constraints/*.sdc,global route,pass: tree means 0.061 ns 
 route_base,cts_corners,constraints/*.sdc,final,fail: sign-off hold -0.043 ns on 11 scan links; SRAM pin slew and capacitance; density,,,,802153,52.5,62.7,0.114,-0.043,30,route_base.rst
 eco,rtl at e890b61,constraints/*.sdc,GDS,see signoff_final: 28 buffers and 5 diodes for slew and fanout; 43 hold buffers; density passes,,,,,52.5,,,,45,eco.rst
 signoff_final,eco,constraints/*.sdc,sign-off,func OPEN (electrical at SRAM pins; top layer); shift FAIL (workload period); own checks pass,40658,32673,,805554,52.5,62.9,0.394,0.041,45,signoff_final.rst
+sram_channels,rtl at e890b61,constraints/func.sdc,ECO design session,"trial: 0 SRAM slew or capacitance misses after routing at maximum RC; setup -0.180 ns before the ECO (reset chain into the channel flops)",,,,,52.5,,-0.180,,40,sram_channels.rst
