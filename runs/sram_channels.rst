@@ -24,6 +24,11 @@ Two changes went into the trial variant ``chan`` (``make cts groute FLOW_VARIANT
      0.244 ns u_core.g_column[2].u_column.u_column_fifo.u_sram.u_macro/A_ADDR[5]
    Total          2040944        365173           17.89%             0 /  0 /  0
 
+.. image:: sram_channels.png
+
+The placed picture shows the interface cells along the macro edges of each channel, with the middle
+of the channel left for routing.
+
 After detailed routing, on the final extraction at maximum RC (ECO session of ``chan``), no SRAM pin
 and no core pin missed slew or capacitance; only the output pads, whose board load is listed in the
 sign-off configuration, and 23 nets with a fanout of 9 against 8, which the ECO repairs. Setup
