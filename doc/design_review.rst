@@ -8,7 +8,7 @@ requirement. Findings DR-1 to DR-17 come from the review of the architecture
 and DR-18 to DR-20 from a second reading of the plan. The last column names
 the bench run (``test=NAME`` in ``design.json``) or sign-off run that covers the
 finding. DR-21 was found by the protocol model (``model.rst``) and changed the
-specification in the same way. Test plan details are in ``testplan.rst``.
+specification in the same way, and DR-22 by the stale sweep of the bench. Test plan details are in ``testplan.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ specification in the same way. Test plan details are in ``testplan.rst``.
      - serious
      - A trigger held in the queue behind a full FIFO loses its hits to the age rule and, if served after 256 crossings, collects hits of a later crossing with no flag set.
      - A queued trigger becomes stale once the counter passes its tag by more than 120. Columns match nothing for it and set the truncation flag.
-     - ``test=queue_full`` (stale trigger case), stale sweep of ``test=expiry`` (fails, a trigger that goes stale one cycle after it is decoded is served and flagged)
+     - ``test=queue_full`` (stale trigger case), stale sweep of ``test=expiry`` (DR-22)
    * - DR-20
      - serious
      - The event-path reset, and BIST with it, did not reset ``west_rx`` and the west FIFO, so eight words taken in during the reset were processed afterwards, with hits up to 44 us old.
@@ -124,3 +124,8 @@ specification in the same way. Test plan details are in ``testplan.rst``.
      - Columns that take a trigger as new when its number differs from their last end marker miss a trigger whose number repeats, which happens after exactly 255 drops in a row. The queue then retires it with no event.
      - A serve phase that flips with every retired head is compared instead of the number.
      - model runs ``aliasing_number`` and ``aliasing_parity``, ``test=queue_full``
+   * - DR-22
+     - moderate
+     - A trigger that went stale while a column served it came out with its hits written and the end marker flagged. The queue's stale bit reaches the column one cycle after the crossing count, and the column took the new bit during the service.
+     - The column takes the stale bit only outside a service, so an event is served whole or comes out empty and flagged.
+     - stale sweep of ``test=expiry`` (every offset from -5 to +2 crossings, three passes)

@@ -209,19 +209,17 @@ with no flag, or empty with all eight columns flagged. The sweep does not cover
 a trigger that goes stale while it waits behind others, a column that is part
 way through a long service when the stale bit arrives, or the free run.
 
-The sweep fails on the current design. A trigger decoded one cycle before the
-pass, with ``now`` 120 crossings past its tag, comes out with all eight hits
+The sweep failed on the first design. A trigger decoded one cycle before the
+pass, with ``now`` 120 crossings past its tag, came out with all eight hits
 and all eight truncation flags. The queue registers the stale bit once before
 the two ``trig_bcast`` stages, so the bit reaches the column copy four cycles
-after ``now`` passes the tag. The regions see the pass after three. In the
-cycle between, the column starts the trigger as a fresh one. Its hit is in
-service, so the age rule spares it, and it is written. The end marker in the
-next cycle then carries the flag. No hit is lost without a flag, so the
-``stale_queue_only`` outcome does not occur. But the event mixes served hits
-with the stale flags, which the specification rules out, and in a column with
-more than one hit the rest expire behind the flag. A scratch copy of
-``column`` that holds the stale bit from the start of a service to its end
-marker passed the sweep. The case is listed as open in the test plan.
+after ``now`` passes the tag, while the regions see the pass after three. In
+the cycle between, the column started the trigger as a fresh one, its hit was
+written, and the end marker of the next cycle carried the flag. Aligning the
+stale bit with ``now`` in the queue moved the mix to two cycles before the pass,
+because the column also took a new stale bit while a service ran. The column
+now takes the stale bit only outside a service (DR-22 in ``design_review.rst``),
+and every offset of the sweep gives a whole or an empty, flagged event.
 
 Builder pipeline
 ~~~~~~~~~~~~~~~~

@@ -50,7 +50,7 @@ counted an error.
        fresh hits of that tag are present; each swept event is whole and clean
        (always up to 3 cycles before the pass) or empty with all eight columns
        flagged (always from 1 cycle after), never whole after an empty one and
-       never a mix (fails, see below)
+       never a mix
      - DR-1, DR-18, DR-19
    * - ``spi``
      - register access in the first core cycle after the chip reset and 100 ns
@@ -141,13 +141,11 @@ planted, and ``test=resets`` failed.
      - the write cut by the chip reset is taken after it (``register 02 after
        rst_n in cycle 0 of its write reads 002a, expected 0008``)
 
-The stale sweep of ``test=expiry`` fails on the current design, and the run is
-left failing. A trigger decoded one cycle before ``now`` passes its tag by 121
-comes out with all eight hits and all eight truncation flags (``stale sweep
-offset -1: event 11 has hits in columns ff and flags ff``). The stale bit
-reaches the column copy one cycle after the regions see the pass, as explained
-under "Stale bit skew" in ``model.rst``. The timing argument there had taken
-the two as arriving together.
+The stale sweep of ``test=expiry`` failed on the first design. A trigger
+decoded one cycle before ``now`` passes its tag by 121 came out with all eight
+hits and all eight truncation flags (``stale sweep offset -1: event 11 has hits
+in columns ff and flags ff``). The column now holds the stale bit through a
+service (DR-22), and the run passes.
 
 Mutants
 -------
