@@ -513,6 +513,11 @@ package bluffton_model_pkg;
       int n_hits;
       real t_trailer;
       int errors_before;
+      int refused;
+      int refused_lo[8];
+      int refused_hi[8];
+      int refused_min;
+      int refused_max;
 
       errors_before = errors;
       header = words[0];
@@ -522,9 +527,10 @@ package bluffton_model_pkg;
       number = trailer[23:16];
       flags = trailer[15:8];
       count = trailer[7:0];
+      refused = trailer[29:24];
       if (header[31:30] != 2'b10 || header[29:16] != 0 || header[7:5] != 0)
         fail($sformatf("header %08h is malformed", header));
-      if (trailer[31:30] != 2'b11 || trailer[29:24] != 0)
+      if (trailer[31:30] != 2'b11)
         fail($sformatf("trailer %08h is malformed", trailer));
       n_hits = 0;
       for (int i = 1; i < words.size() - 1; i++) begin
@@ -674,6 +680,7 @@ package bluffton_model_pkg;
       // per column: order, truncation, the two-free-words rule
       for (int c = 0; c < 8; c++) begin
         bit flag;
+        int unseen;
         int accept_min;
         int accept_max;
         int fill_hi;
@@ -717,8 +724,6 @@ package bluffton_model_pkg;
           foreach (must[c][k])
             if (must[c][k].owner == t.index && must[c][k].region > first_missing_region)
               fail($sformatf("event %0d column %0d: region %0d hit written after a refused region %0d hit", t.number, c, must[c][k].region, first_missing_region));
-          cnt_min[13] += missing;
-          cnt_max[13] += missing + may[c].size() + late[c].size();
           foreach (must[c][k])
             if (must[c][k].owner != t.index) begin
               must[c][k].owner = t.index;
@@ -726,14 +731,42 @@ package bluffton_model_pkg;
               must[c][k].free_max = end_c_max[c];
             end
         end
-        if (flag && stale[c] == 2) begin
-          cnt_max[13] += missing + may[c].size() + late[c].size();
+
+        // refused hits: every must hit left out, and at most the may and late hits left out
+        unseen = 0;
+        foreach (may[c][k])
+          if (may[c][k].owner < 0) unseen++;
+        foreach (late[c][k])
+          if (late[c][k].owner_early < 0) unseen++;
+        refused_lo[c] = 0;
+        refused_hi[c] = 0;
+        if (flag && stale[c] != 1) begin
+          refused_lo[c] = (stale[c] == 0 && missing == 0 && unseen > 0) ? 1 : missing;
+          refused_hi[c] = missing + unseen;
+          if (stale[c] == 2) refused_lo[c] = 0;
         end
         foreach (may[c][k])
           if (may[c][k].owner < 0) may[c][k].maybe_free_min = rmin(may[c][k].maybe_free_min, start_min[c]);
         foreach (late[c][k])
           if (late[c][k].owner_early < 0) late[c][k].maybe_free_min = rmin(late[c][k].maybe_free_min, late[c][k].store_min);
         end_c_min[c] = start_min[c] + (seen_in[c] + 1) * period;
+      end
+
+      // trailer refused field: end marker counts saturate at 255, their sum at 63
+      refused_min = 0;
+      refused_max = 0;
+      for (int c = 0; c < 8; c++) begin
+        refused_min += (refused_lo[c] > 255) ? 255 : refused_lo[c];
+        refused_max += (refused_hi[c] > 255) ? 255 : refused_hi[c];
+      end
+      if (refused < ((refused_min > 63) ? 63 : refused_min) || refused > ((refused_max > 63) ? 63 : refused_max))
+        fail($sformatf("event %0d trailer %08h: %0d refused hits, expected %0d to %0d", t.number, trailer, refused, refused_min, refused_max));
+      if (refused < 63 && refused >= refused_min && refused <= refused_max) begin
+        cnt_min[13] += refused;
+        cnt_max[13] += refused;
+      end else begin
+        cnt_min[13] += refused_min;
+        cnt_max[13] += refused_max;
       end
 
       // the words this event left in the FIFOs, in the order the builder takes them
@@ -768,7 +801,7 @@ package bluffton_model_pkg;
         $display("event %0d tag %0d: %0d hits, flags %02h, at %0t%s", t.number, t.tag, n_hits, flags, t_trailer, (errors != errors_before) ? " (errors)" : "");
         for (int c = 0; c < 8; c++)
           if (seen_in[c] + must[c].size() + may[c].size() + late[c].size() != 0 || flags[c])
-            $display("  column %0d: %0d seen, %0d must, %0d may, %0d late, stale %0d, written %0d, start %0.1f..%0.1f", c, seen_in[c], must[c].size(), may[c].size(), late[c].size(), stale[c], written[c], start_min[c], start_max[c]);
+            $display("  column %0d: %0d seen, %0d must, %0d may, %0d late, stale %0d, refused %0d..%0d, written %0d, start %0.1f..%0.1f", c, seen_in[c], must[c].size(), may[c].size(), late[c].size(), stale[c], refused_lo[c], refused_hi[c], written[c], start_min[c], start_max[c]);
       end
     endfunction
 

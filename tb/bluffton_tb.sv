@@ -802,9 +802,10 @@ module bluffton_tb;
     int first_hits;
     int middle;
     int first_numbers[$];
-    int fill_column;
-    // one column fills with full regions per event; the last event finds room for half of its hits
-    fill_column = queue_full ? 7 : 1;
+    int fill_columns[$];
+    // columns fill with full regions per event; the last event finds room for half of its hits
+    if (queue_full) fill_columns = '{7};
+    else fill_columns = '{0, 1};
     per_event = 4 * LB_DEPTH;
     accepted_last = per_event - per_event / 2;
     fill_before_last = (FIFO_WORDS - 2) - accepted_last;
@@ -818,19 +819,26 @@ module bluffton_tb;
     for (int e = 0; e < events; e++) begin
       int hits;
       hits = (e == 0) ? first_hits : per_event;
-      send_hit(0, 0, tag);
-      send_hit(0, 1, tag);
+      if (queue_full) begin
+        send_hit(0, 0, tag);
+        send_hit(0, 1, tag);
+      end
       send_hit(5, 2, tag);
-      for (int h = 0; h < hits; h++) send_hit(fill_column, h % 4, tag);
+      foreach (fill_columns[f])
+        for (int h = 0; h < hits; h++) send_hit(fill_columns[f], h % 4, tag);
+      // column 4 holds over 256 words before the drain
+      if (!queue_full)
+        for (int h = 0; h < 8; h++) send_hit(4, h % 4, tag);
       send_trigger(tag, number);
       west_idle(6);
       tag = (tag + 8) & 255;
     end
     #(2000);
     spi_read(REG_HIT_REFUSED_COUNT, value);
-    if (value != per_event / 2) fail($sformatf("HIT_REFUSED_COUNT %0d with column %0d full, expected %0d", value, fill_column, per_event / 2));
+    if (value != fill_columns.size() * per_event / 2)
+      fail($sformatf("HIT_REFUSED_COUNT %0d with %0d columns full, expected %0d", value, fill_columns.size(), fill_columns.size() * per_event / 2));
     spi_read(REG_QUEUE, value);
-    if (value[4:0] != 0 || value[15:8] != events) fail($sformatf("QUEUE %04h with column %0d full, expected %02h00", value, fill_column, events));
+    if (value[4:0] != 0 || value[15:8] != events) fail($sformatf("QUEUE %04h with the FIFOs full, expected %02h00", value, events));
     if (queue_full) begin
       int base;
       base = (tag - 8) & 255;
@@ -867,7 +875,7 @@ module bluffton_tb;
         end
       end
     join
-    wait_drain(600.0, 80000.0);
+    wait_drain(600.0, 200000.0);
     if (max_bytes_after_busy == 0) fail("no byte seen after east_busy rose");
     $display("fifo: at most %0d bytes after east_busy rose", max_bytes_after_busy);
     check_all_counters();
