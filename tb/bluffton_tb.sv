@@ -324,6 +324,8 @@ module bluffton_tb;
   int headers_seen = 0;
   int trailers_seen = 0;
   int east_words_seen = 0;
+  logic [31:0] last_trailer = 32'h0;
+  int last_event_hits = 0;
   real last_header_t = 0.0;
   real last_east_t = 0.0;
   bit busy_watch = 1'b0;
@@ -358,6 +360,8 @@ module bluffton_tb;
           ev_words.push_back(word);
           ev_times.push_back(t);
           model.check_event(ev_words, ev_times);
+          last_trailer = word;
+          last_event_hits = ev_words.size() - 2;
           trailers_seen++;
         end
         ev_words.delete();
@@ -702,6 +706,46 @@ module bluffton_tb;
     end
     west_idle(4);
     wait_drain(400.0, 20000.0);
+    check_all_counters();
+    run_free_run_start();
+  endtask
+
+  // Start of the free run. After a lone hit decoded in cycle H, now runs freely from H + 65, and with CROSSING_STEP
+  // at 0x4000 it steps every fourth cycle. A trigger with the hit's tag decoded before H + 548 still finds the hit.
+  // One decoded from then until now is 128 crossings on, at H + 576, is stale: its event is empty and flagged in
+  // every column. Past that the distance wraps. One probe stands 8 cycles before the first bound, one midway.
+  task automatic run_free_run_start();
+    int number;
+    int tag;
+    int lead;
+    int idle_bytes;
+    int trailers_before;
+    real t;
+    real t_hit;
+    write_step(16'h4000);
+    tag = 77;
+    for (int probe = 0; probe < 2; probe++) begin
+      lead = (probe == 0) ? 548 - 8 : 562;
+      write_control(2, 0);
+      write_control(0, 2);
+      #(1000);
+      send_hit(3, 2, tag);
+      t_hit = west_last_t;
+      idle_bytes = $rtoi(lead * period / (2.0 * WEST_HALF) + 0.5) - 4;
+      for (int k = 0; k < idle_bytes; k++) west_byte(1'b0, 8'($urandom), t);
+      trailers_before = trailers_seen;
+      send_trigger(tag, number);
+      $display("free run: trigger %0.1f cycles after the hit", (last_trigger_t - t_hit) / period);
+      west_idle(2);
+      wait_drain(400.0, 10000.0);
+      if (trailers_seen != trailers_before + 1)
+        fail($sformatf("no event for the free-run probe %0d cycles after its hit", lead));
+      else if (probe == 0 && (last_event_hits != 1 || last_trailer[15:8] != 8'h00))
+        fail($sformatf("trigger %0d cycles after a lone hit: %0d hits, flags %02h; the free run started early", lead, last_event_hits, last_trailer[15:8]));
+      else if (probe == 1 && (last_event_hits != 0 || last_trailer[15:8] != 8'hff))
+        fail($sformatf("trigger %0d cycles after a lone hit: %0d hits, flags %02h; the free run started late", lead, last_event_hits, last_trailer[15:8]));
+      tag = (tag + 50) & 255;
+    end
     check_all_counters();
   endtask
 
