@@ -77,7 +77,9 @@ module bluffton_tb;
   bluffton_model model;
 
   // clocks
+  // The tester's shift run starts with core_clk stopped low, before its first edge.
   initial begin
+    if ($test$plusargs("test=shift_load")) core_run = 1'b0;
     forever begin
       if (!core_run) wait (core_run);
       #(core_half) core_clk = 1'b1;
@@ -1215,6 +1217,130 @@ module bluffton_tb;
     check_all_counters();
   endtask
 
+  // Shift workload under the tester protocol from power-up, core_clk at the shift mode's 25 ns throughout (the
+  // period_ns plusarg is the func period and is not used here). Every scan input takes a random bit in each shift
+  // cycle. A netlist with chains gives back on east_data[k] what west_data[k] took one chain length earlier, while
+  // the RTL has its chain ends tied low; the run finds out which of the two it sees.
+  localparam real SHIFT_HALF = 12.5;
+  localparam int SHIFT_CYCLES = 2600;
+  localparam int LAG_MIN = 800;
+  localparam int LAG_MAX = 840;
+
+  task automatic run_shift_load();
+    logic [7:0] scan_in[$];
+    logic [7:0] scan_out[$];
+    int lag[8];
+    int chains;
+    bit tied;
+    int frames;
+    real t_start;
+
+    // set-up with core_clk stopped low
+    core_half = SHIFT_HALF;
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    west_frame = 1'b0;
+    west_data = 8'h00;
+    #(100);
+    rst_n = 1'b1;
+    #(50);
+    test_scan_en = 1'b1;
+    #(50);
+    west_data = 8'($urandom);
+    scan_in.push_back(west_data);
+
+    // shift: group 0 pulses at the rising edge that opens a cycle, inputs change at 45 ns, outputs are read at 49 ns
+    core_run = 1'b1;
+    for (int i = 0; i < SHIFT_CYCLES; i++) begin
+      @(posedge core_clk);
+      if (i == 0) t_start = $realtime;
+      if (i == SHIFT_CYCLES - 1) begin
+        #(30);
+        core_run = 1'b0;
+        #(15);
+      end else begin
+        #(45);
+      end
+      west_data = 8'($urandom);
+      scan_in.push_back(west_data);
+      #(4);
+      scan_out.push_back(east_data);
+    end
+    $display("FIGURE shift_from_ns %0.1f", t_start);
+    $display("FIGURE shift_to_ns %0.1f", $realtime);
+
+    // tied chain ends, or one lag per chain
+    tied = 1'b1;
+    foreach (scan_out[j])
+      if (scan_out[j] !== 8'h00) tied = 1'b0;
+    chains = 0;
+    if (tied) begin
+      $display("shift_load: east_data held at 00 for %0d shift cycles, chain ends tied", SHIFT_CYCLES);
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        int found;
+        lag[k] = -1;
+        found = 0;
+        for (int l = LAG_MIN; l <= LAG_MAX; l++) begin
+          bit same;
+          same = 1'b1;
+          for (int j = LAG_MAX; j < SHIFT_CYCLES && same; j++)
+            if (scan_out[j][k] !== scan_in[j - l + 1][k]) same = 1'b0;
+          if (same) begin
+            lag[k] = l;
+            found++;
+          end
+        end
+        if (found == 1) begin
+          chains++;
+          $display("shift_load: chain %0d gives back its scan input after %0d shift cycles", k, lag[k]);
+        end else begin
+          fail($sformatf("east_data[%0d] neither stays at the tied value nor follows west_data[%0d] at one lag of %0d to %0d cycles (%0d lags fit)",
+                         k, k, LAG_MIN, LAG_MAX, found));
+        end
+      end
+    end
+
+    // capture with functional words: east_data shows the chain ends in test mode, not the east link's bytes
+    #(50);
+    test_scan_en = 1'b0;
+    #(50);
+    rst_n = 1'b0;
+    #(50);
+    rst_n = 1'b1;
+    #(50);
+    frames = 0;
+    core_run = 1'b1;
+    fork
+      begin
+        logic [31:0] words[2];
+        words[0] = {2'b01, 3'd0, 2'd1, 1'b0, 8'd40, 16'hffff};
+        words[1] = {2'b10, 6'h0, 8'd40, 16'h0};
+        foreach (words[w])
+          for (int b = 3; b >= 0; b--) begin
+            @(posedge core_clk);
+            #(2 * SHIFT_HALF - 5.0);
+            west_frame = (b == 3);
+            west_data = words[w][b*8 +: 8];
+          end
+        @(posedge core_clk);
+        #(2 * SHIFT_HALF - 5.0);
+        west_frame = 1'b0;
+        west_data = 8'h00;
+      end
+      for (int i = 0; i < 200; i++) begin
+        @(posedge core_clk);
+        #(2 * SHIFT_HALF - 5.0);
+        if (east_frame === 1'b1) frames++;
+        if (tied && east_data !== 8'h00)
+          fail($sformatf("east_data %02h in capture, expected the tied chain ends", east_data));
+      end
+    join
+    core_run = 1'b0;
+    $display("shift_load: %0d east words framed in capture", frames);
+    if (frames == 0) fail("no east word was framed in capture, so the scan-out multiplexers were not tried against east data");
+  endtask
+
   initial begin
     real watchdog_ns;
     if ($value$plusargs("period_ns=%f", period)) core_half = period / 2.0;
@@ -1243,6 +1369,7 @@ module bluffton_tb;
       "bist": run_bist();
       "resets": run_resets();
       "shift": run_shift();
+      "shift_load": run_shift_load();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     model.finish($realtime);
