@@ -743,9 +743,9 @@ module bluffton_tb;
       if (trailers_seen != trailers_before + 1)
         fail($sformatf("no event for the free-run probe %0d cycles after its hit", lead));
       else if (probe == 0 && (last_event_hits != 1 || last_trailer[15:8] != 8'h00))
-        fail($sformatf("trigger %0d cycles after a lone hit: %0d hits, flags %02h; the free run started early", lead, last_event_hits, last_trailer[15:8]));
+        fail($sformatf("trigger %0d cycles after a lone hit: %0d hits, flags %02h, expected the hit; the free run started early", lead, last_event_hits, last_trailer[15:8]));
       else if (probe == 1 && (last_event_hits != 0 || last_trailer[15:8] != 8'hff))
-        fail($sformatf("trigger %0d cycles after a lone hit: %0d hits, flags %02h; the free run started late", lead, last_event_hits, last_trailer[15:8]));
+        fail($sformatf("trigger %0d cycles after a lone hit: %0d hits, flags %02h, expected a stale event; the free run started late, or early enough to wrap", lead, last_event_hits, last_trailer[15:8]));
       tag = (tag + 50) & 255;
     end
     check_all_counters();
