@@ -1233,6 +1233,7 @@ module bluffton_tb;
     int chains;
     bit tied;
     int frames;
+    int clock_misses;
     real t_start;
 
     // set-up with core_clk stopped low
@@ -1250,22 +1251,33 @@ module bluffton_tb;
     scan_in.push_back(west_data);
 
     // shift: group 0 pulses at the rising edge that opens a cycle, inputs change at 45 ns, outputs are read at 49 ns
+    // In test mode east_clk forwards the group 3 clock, so it must be low at 20 ns and high at 45 ns of every cycle.
     core_run = 1'b1;
+    clock_misses = 0;
     for (int i = 0; i < SHIFT_CYCLES; i++) begin
+      logic group3_early;
       @(posedge core_clk);
       if (i == 0) t_start = $realtime;
+      #(20);
+      group3_early = east_clk;
       if (i == SHIFT_CYCLES - 1) begin
-        #(30);
+        #(10);
         core_run = 1'b0;
         #(15);
       end else begin
-        #(45);
+        #(25);
+      end
+      if (group3_early !== 1'b0 || east_clk !== 1'b1) begin
+        if (clock_misses == 0)
+          fail($sformatf("east_clk %b at 20 ns and %b at 45 ns of shift cycle %0d, expected the group 3 pulse at 37.5 ns alone", group3_early, east_clk, i));
+        clock_misses++;
       end
       west_data = 8'($urandom);
       scan_in.push_back(west_data);
       #(4);
       scan_out.push_back(east_data);
     end
+    if (clock_misses > 1) fail($sformatf("east_clk off the group 3 pulse in %0d shift cycles", clock_misses));
     $display("FIGURE shift_from_ns %0.1f", t_start);
     $display("FIGURE shift_to_ns %0.1f", $realtime);
 
