@@ -13,6 +13,19 @@ Every other hit must appear exactly once in its event, in column order and
 region order, and the register counters are read over SPI and compared with
 the model's counts.
 
+The trailer's refused-hit field is predicted from the hits of each column. A
+column that flags truncation while it surely serves a live trigger refused
+every hit that it had to write and left out, and at most the uncertain hits it
+left out as well (hits near the age limit, near a reset edge, or arriving with
+the trigger's tag during service), but at least one. A column serving a stale
+trigger refused none, and one that may or may not be stale anything from none
+to that bound. The field must lie between the sums of the lower and upper
+bounds, with each end marker capped at 255 and the sum at 63. Below 63 the
+field itself is booked for ``HIT_REFUSED_COUNT``, so the counter must follow
+the trailers exactly. The prediction is exact only where every candidate hit
+of a flagged column is certain, as in the last event of ``fifo_full``. Where
+the specification leaves a hit's presence open, only the range is checked.
+
 The west link is driven at full rate (one word every four ``west_clk``
 cycles), ``west_clk`` runs at 10 ns with an odd phase to the core clock, and
 SPI runs at 10 MHz with ``spi_miso`` checked to change only on rising edges.
@@ -42,9 +55,13 @@ counted an error.
    * - ``expiry``
      - ``WINDOW`` 127, a 100 MHz crossing counter with ``CROSSING_STEP`` to
        match, triggers 152 crossings apart, no hit over 121 to 127 crossings
-       after a probe hit, and 240 crossings with no hit at all
+       after a probe hit, and 240 crossings with no hit at all; then, each
+       after an event-path reset, a lone hit followed by a trigger with its
+       tag 540 and 562 core cycles later, with ``CROSSING_STEP`` 0x4000
      - old hits are gone when a trigger 256 crossings later carries their tag,
-       fresh hits of that tag are present
+       fresh hits of that tag are present; the first lone-hit trigger finds its
+       hit and the second is stale (empty, every column flagged), so the free
+       run starts after 64 quiet cycles, to within 8 cycles early and 14 late
      - DR-1, DR-18
    * - ``spi``
      - register access in the first core cycle after the chip reset and 100 ns
@@ -55,11 +72,14 @@ counted an error.
        ``spi_miso`` low outside read data
      - DR-3, DR-6
    * - ``fifo_full``
-     - ``east_busy`` held from reset while events with every region of column 1
-       full fill its FIFO, then released and raised six times during the drain
-     - the last event keeps exactly 510 less the fill in hits and refuses half,
-       the trailer flag, ``HIT_REFUSED_COUNT``, no east word while busy, at most
-       five bytes after each rise of ``east_busy``
+     - ``east_busy`` held from reset while events with every region of columns
+       0 and 1 full fill their FIFOs and 8 hits an event take column 4's FIFO
+       to 279 words, then released and raised six times during the drain
+     - the last event keeps exactly 510 less the fill in hits in both columns
+       and refuses half, the trailer flags, the trailer's refused-hit field
+       (16), ``HIT_REFUSED_COUNT``, column 4's words read back in order, no
+       east word while busy, at most five bytes after each rise of
+       ``east_busy``
      - DR-7
    * - ``queue_full``
      - as ``fifo_full`` with column 7 filling, then 17 triggers behind the full
@@ -102,45 +122,83 @@ counted an error.
      - ``test_mode`` and ``test_scan_en`` under the tester protocol, 4 us of
        shift at 25 ns with random scan inputs on ``west_data``, then reset to
        func mode
-     - the chip works again after the shift (ID, events, counters); activity
-       for shift power
+     - the chip works again after the shift (ID, events, counters)
      - DR-5 protocol
+   * - ``shift_load``
+     - the tester protocol from power-up with ``core_clk`` at 25 ns
+       throughout (the bench's func period is not used), 2,600 shift cycles
+       with a random bit on every ``west_data`` pin in each cycle, about three
+       chain lengths, then a capture phase that sends a hit and a trigger
+       through the capture clock
+     - ``east_data`` either stays at the tied chain ends for the whole shift
+       (RTL and synthesis netlist) or each ``east_data[k]`` repeats
+       ``west_data[k]`` at one lag of 800 to 840 cycles (the final netlist
+       gives 819 and 820), printed per chain; in capture, east words are
+       framed while ``east_data`` stays at the tied chain ends; ``east_clk``
+       (the group 3 clock in test mode) low 20 ns and high 45 ns into every
+       shift cycle; activity for shift power between ``FIGURE shift_from_ns``
+       and ``shift_to_ns``
+     - DR-5 protocol, scan-out multiplexers, group clock order
 
 Mutants
 -------
 
 The sign-off mutant check (30 mutants over all modules and 20 more in control
-logic) passes on this bench. The survivors of the last draw and the reason no
-run catches them:
+logic) passes on this bench. In the last draw 29 of the 30 and 18 of the 20
+were caught. Four survivors of the draw before are now caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - ``stagger_phase`` inverted in the even-phase enable (``clock_reset``)
+     - ``shift_load``, which finds ``east_clk`` (the group 3 clock in test
+       mode) pulsing at 12.5 ns of the shift cycle instead of 37.5 ns
+   * - scan-out mux 0 select stuck at 0 (``test_ctrl``)
+     - ``shift_load``, whose capture phase sees the east link's bytes on
+       ``east_data[0]`` instead of the tied chain end
+   * - refused count of the end marker, bit 0 in column 1 and bit 2 in
+       column 0 (``column``)
+     - ``fifo_full``, through the trailer's refused-hit field (30 and 40
+       instead of 16 when planted in every column)
+   * - write pointer bit 7 stuck at 0 in column 4 (``column_fifo``)
+     - ``fifo_full``, which reads back 279 words of column 4
+
+The survivors and the reason no run catches them:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it survives
-   * - ``stagger_phase`` inverted in the even-phase enable (``clock_reset``)
-     - only the order of the shift pulses changes, and the RTL has no chains to
-       show it; the scan shift simulation on the netlist is to catch it
-   * - scan-out mux 0 select stuck at 0 (``test_ctrl``)
-     - in the RTL the chain ends are tied low, so ``east_data[0]`` in test mode
-       carries no chain data to compare
    * - group 1 shift clock stuck high at its group mux (``clock_mux``)
-     - as above, shift behaviour is seen only with chains
-   * - refused count of the end marker, bits 0 and 2 (``column``)
-     - the builder does not copy the end marker's refused count into the
-       trailer, so no port shows it; ``HIT_REFUSED_COUNT`` counts the same hits
-       through its own pulse
-   * - write pointer bit 7 stuck at 0 in column 4 (``column_fifo``)
-     - no run writes more than 128 words into column 4's FIFO
-   * - bit 5 of the quiet-cycle counter inverted (``word_decode``)
-     - it moves the start of the crossing counter's free run by 32 cycles, which
-       the age tolerance of ``test=expiry`` absorbs
+     - The RTL has no chains, and nothing clocked by group 1 in shift reaches
+       a port (``east_clk`` forwards group 3). The shift-pulse assertions in
+       ``clock_reset`` fire on it in simulation, but the mutant check reads the
+       RTL without assertions. On the final netlist chains 2 and 3 would stop
+       shifting, which the lag check of ``shift_load`` and
+       ``scripts/scan_sim.py`` see.
    * - ``test_bist_fail`` port register without its reset (``bluffton_core``)
-     - no run lets BIST fail, so the register holds 0 from its first clock and the
-       chip reset has nothing to clear
+     - BIST cannot be made to fail from the ports. March C- reads back what it
+       wrote into the SRAM models, the event path is held in reset for the
+       whole run, and the specification names no input or register that makes
+       a run fail. The register so holds 0 from its first clock, and the chip
+       reset has nothing to clear. A failing BIST needs a faulty SRAM model,
+       as in ``scripts/netlist_sim.sh bist``, which the bench cannot have
+       without reaching inside dut.
+   * - bit 5 of the quiet-cycle counter inverted at its adder (``word_decode``)
+     - It changes no port. With bit 5 inverted the counter runs 0, 33, 2, 35,
+       ... 31 and then 64, so it visits every value below 64 once in another
+       order and the free run still starts after exactly 64 quiet cycles. The
+       equivalence proof does not finish within the check's minute, so it
+       stays a survivor. ``expiry`` passes with it (run once on a copy) and
+       fails when the free run starts after 32 quiet cycles.
 
-The refused count in the end marker is logic that no port reads, which the
-design should either carry into the trailer or drop.
+The trailer's refused-hit field can only be predicted as a range where the
+specification leaves a hit's presence open (see above). ``fifo_full`` and
+``queue_full`` give exact values (16 and 8), so any end-marker count other
+than 8 in columns 0, 1 and 7 of their last events fails them.
 
 The 255-drop case of ``test=queue_full`` was run once on the RTL with the
 number compare that the serve phase replaced. It failed as it should, with
