@@ -77,7 +77,9 @@ module bluffton_tb;
   bluffton_model model;
 
   // clocks
+  // The tester's shift run starts with core_clk stopped low, before its first edge.
   initial begin
+    if ($test$plusargs("test=shift_load")) core_run = 1'b0;
     forever begin
       if (!core_run) wait (core_run);
       #(core_half) core_clk = 1'b1;
@@ -324,6 +326,8 @@ module bluffton_tb;
   int headers_seen = 0;
   int trailers_seen = 0;
   int east_words_seen = 0;
+  logic [31:0] last_trailer = 32'h0;
+  int last_event_hits = 0;
   real last_header_t = 0.0;
   real last_east_t = 0.0;
   bit busy_watch = 1'b0;
@@ -360,6 +364,8 @@ module bluffton_tb;
           ev_words.push_back(word);
           ev_times.push_back(t);
           model.check_event(ev_words, ev_times);
+          last_trailer = word;
+          last_event_hits = ev_words.size() - 2;
           trailers_seen++;
         end
         ev_words.delete();
@@ -706,6 +712,7 @@ module bluffton_tb;
     wait_drain(400.0, 20000.0);
     check_all_counters();
     stale_sweep();
+    run_free_run_start();
   endtask
 
   // Stale bit against the trigger broadcast. With the free run off, a hit 24 crossings ahead moves now one crossing
@@ -768,6 +775,45 @@ module bluffton_tb;
     end
     west_idle(4);
     wait_drain(400.0, 20000.0);
+    check_all_counters();
+  endtask
+
+  // Start of the free run. After a lone hit decoded in cycle H, now runs freely from H + 65, and with CROSSING_STEP
+  // at 0x4000 it steps every fourth cycle. A trigger with the hit's tag decoded before H + 548 still finds the hit.
+  // One decoded from then until now is 128 crossings on, at H + 576, is stale: its event is empty and flagged in
+  // every column. Past that the distance wraps. One probe stands 8 cycles before the first bound, one midway.
+  task automatic run_free_run_start();
+    int number;
+    int tag;
+    int lead;
+    int idle_bytes;
+    int trailers_before;
+    real t;
+    real t_hit;
+    write_step(16'h4000);
+    tag = 77;
+    for (int probe = 0; probe < 2; probe++) begin
+      lead = (probe == 0) ? 548 - 8 : 562;
+      write_control(2, 0);
+      write_control(0, 2);
+      #(1000);
+      send_hit(3, 2, tag);
+      t_hit = west_last_t;
+      idle_bytes = $rtoi(lead * period / (2.0 * WEST_HALF) + 0.5) - 4;
+      for (int k = 0; k < idle_bytes; k++) west_byte(1'b0, 8'($urandom), t);
+      trailers_before = trailers_seen;
+      send_trigger(tag, number);
+      $display("free run: trigger %0.1f cycles after the hit", (last_trigger_t - t_hit) / period);
+      west_idle(2);
+      wait_drain(400.0, 10000.0);
+      if (trailers_seen != trailers_before + 1)
+        fail($sformatf("no event for the free-run probe %0d cycles after its hit", lead));
+      else if (probe == 0 && (last_event_hits != 1 || last_trailer[15:8] != 8'h00))
+        fail($sformatf("trigger %0d cycles after a lone hit: %0d hits, flags %02h, expected the hit; the free run started early", lead, last_event_hits, last_trailer[15:8]));
+      else if (probe == 1 && (last_event_hits != 0 || last_trailer[15:8] != 8'hff))
+        fail($sformatf("trigger %0d cycles after a lone hit: %0d hits, flags %02h, expected a stale event; the free run started late, or early enough to wrap", lead, last_event_hits, last_trailer[15:8]));
+      tag = (tag + 50) & 255;
+    end
     check_all_counters();
   endtask
 
@@ -868,9 +914,10 @@ module bluffton_tb;
     int first_hits;
     int middle;
     int first_numbers[$];
-    int fill_column;
-    // one column fills with full regions per event; the last event finds room for half of its hits
-    fill_column = queue_full ? 7 : 1;
+    int fill_columns[$];
+    // columns fill with full regions per event; the last event finds room for half of its hits
+    if (queue_full) fill_columns = '{7};
+    else fill_columns = '{0, 1};
     per_event = 4 * LB_DEPTH;
     accepted_last = per_event - per_event / 2;
     fill_before_last = (FIFO_WORDS - 2) - accepted_last;
@@ -884,19 +931,26 @@ module bluffton_tb;
     for (int e = 0; e < events; e++) begin
       int hits;
       hits = (e == 0) ? first_hits : per_event;
-      send_hit(0, 0, tag);
-      send_hit(0, 1, tag);
+      if (queue_full) begin
+        send_hit(0, 0, tag);
+        send_hit(0, 1, tag);
+      end
       send_hit(5, 2, tag);
-      for (int h = 0; h < hits; h++) send_hit(fill_column, h % 4, tag);
+      foreach (fill_columns[f])
+        for (int h = 0; h < hits; h++) send_hit(fill_columns[f], h % 4, tag);
+      // column 4 holds over 256 words before the drain
+      if (!queue_full)
+        for (int h = 0; h < 8; h++) send_hit(4, h % 4, tag);
       send_trigger(tag, number);
       west_idle(6);
       tag = (tag + 8) & 255;
     end
     #(2000);
     spi_read(REG_HIT_REFUSED_COUNT, value);
-    if (value != per_event / 2) fail($sformatf("HIT_REFUSED_COUNT %0d with column %0d full, expected %0d", value, fill_column, per_event / 2));
+    if (value != fill_columns.size() * per_event / 2)
+      fail($sformatf("HIT_REFUSED_COUNT %0d with %0d columns full, expected %0d", value, fill_columns.size(), fill_columns.size() * per_event / 2));
     spi_read(REG_QUEUE, value);
-    if (value[4:0] != 0 || value[15:8] != events) fail($sformatf("QUEUE %04h with column %0d full, expected %02h00", value, fill_column, events));
+    if (value[4:0] != 0 || value[15:8] != events) fail($sformatf("QUEUE %04h with the FIFOs full, expected %02h00", value, events));
     if (queue_full) begin
       int base;
       base = (tag - 8) & 255;
@@ -933,7 +987,7 @@ module bluffton_tb;
         end
       end
     join
-    wait_drain(600.0, 80000.0);
+    wait_drain(600.0, 200000.0);
     if (max_bytes_after_busy == 0) fail("no byte seen after east_busy rose");
     $display("fifo: at most %0d bytes after east_busy rose", max_bytes_after_busy);
     check_all_counters();
@@ -1457,6 +1511,142 @@ module bluffton_tb;
     check_all_counters();
   endtask
 
+  // Shift workload under the tester protocol from power-up, core_clk at the shift mode's 25 ns throughout (the
+  // period_ns plusarg is the func period and is not used here). Every scan input takes a random bit in each shift
+  // cycle. A netlist with chains gives back on east_data[k] what west_data[k] took one chain length earlier, while
+  // the RTL has its chain ends tied low; the run finds out which of the two it sees.
+  localparam real SHIFT_HALF = 12.5;
+  localparam int SHIFT_CYCLES = 2600;
+  localparam int LAG_MIN = 800;
+  localparam int LAG_MAX = 840;
+
+  task automatic run_shift_load();
+    logic [7:0] scan_in[$];
+    logic [7:0] scan_out[$];
+    int lag[8];
+    int chains;
+    bit tied;
+    int frames;
+    int clock_misses;
+    real t_start;
+
+    // set-up with core_clk stopped low
+    core_half = SHIFT_HALF;
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    west_frame = 1'b0;
+    west_data = 8'h00;
+    #(100);
+    rst_n = 1'b1;
+    #(50);
+    test_scan_en = 1'b1;
+    #(50);
+    west_data = 8'($urandom);
+    scan_in.push_back(west_data);
+
+    // shift: group 0 pulses at the rising edge that opens a cycle, inputs change at 45 ns, outputs are read at 49 ns
+    // In test mode east_clk forwards the group 3 clock, so it must be low at 20 ns and high at 45 ns of every cycle.
+    core_run = 1'b1;
+    clock_misses = 0;
+    for (int i = 0; i < SHIFT_CYCLES; i++) begin
+      logic group3_early;
+      @(posedge core_clk);
+      if (i == 0) t_start = $realtime;
+      #(20);
+      group3_early = east_clk;
+      if (i == SHIFT_CYCLES - 1) begin
+        #(10);
+        core_run = 1'b0;
+        #(15);
+      end else begin
+        #(25);
+      end
+      if (group3_early !== 1'b0 || east_clk !== 1'b1) begin
+        if (clock_misses == 0)
+          fail($sformatf("east_clk %b at 20 ns and %b at 45 ns of shift cycle %0d, expected the group 3 pulse at 37.5 ns alone", group3_early, east_clk, i));
+        clock_misses++;
+      end
+      west_data = 8'($urandom);
+      scan_in.push_back(west_data);
+      #(4);
+      scan_out.push_back(east_data);
+    end
+    if (clock_misses > 1) fail($sformatf("east_clk off the group 3 pulse in %0d shift cycles", clock_misses));
+    $display("FIGURE shift_from_ns %0.1f", t_start);
+    $display("FIGURE shift_to_ns %0.1f", $realtime);
+
+    // tied chain ends, or one lag per chain
+    tied = 1'b1;
+    foreach (scan_out[j])
+      if (scan_out[j] !== 8'h00) tied = 1'b0;
+    chains = 0;
+    if (tied) begin
+      $display("shift_load: east_data held at 00 for %0d shift cycles, chain ends tied", SHIFT_CYCLES);
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        int found;
+        lag[k] = -1;
+        found = 0;
+        for (int l = LAG_MIN; l <= LAG_MAX; l++) begin
+          bit same;
+          same = 1'b1;
+          for (int j = LAG_MAX; j < SHIFT_CYCLES && same; j++)
+            if (scan_out[j][k] !== scan_in[j - l + 1][k]) same = 1'b0;
+          if (same) begin
+            lag[k] = l;
+            found++;
+          end
+        end
+        if (found == 1) begin
+          chains++;
+          $display("shift_load: chain %0d gives back its scan input after %0d shift cycles", k, lag[k]);
+        end else begin
+          fail($sformatf("east_data[%0d] neither stays at the tied value nor follows west_data[%0d] at one lag of %0d to %0d cycles (%0d lags fit)",
+                         k, k, LAG_MIN, LAG_MAX, found));
+        end
+      end
+    end
+
+    // capture with functional words: east_data shows the chain ends in test mode, not the east link's bytes
+    #(50);
+    test_scan_en = 1'b0;
+    #(50);
+    rst_n = 1'b0;
+    #(50);
+    rst_n = 1'b1;
+    #(50);
+    frames = 0;
+    core_run = 1'b1;
+    fork
+      begin
+        logic [31:0] words[2];
+        words[0] = {2'b01, 3'd0, 2'd1, 1'b0, 8'd40, 16'hffff};
+        words[1] = {2'b10, 6'h0, 8'd40, 16'h0};
+        foreach (words[w])
+          for (int b = 3; b >= 0; b--) begin
+            @(posedge core_clk);
+            #(2 * SHIFT_HALF - 5.0);
+            west_frame = (b == 3);
+            west_data = words[w][b*8 +: 8];
+          end
+        @(posedge core_clk);
+        #(2 * SHIFT_HALF - 5.0);
+        west_frame = 1'b0;
+        west_data = 8'h00;
+      end
+      for (int i = 0; i < 200; i++) begin
+        @(posedge core_clk);
+        #(2 * SHIFT_HALF - 5.0);
+        if (east_frame === 1'b1) frames++;
+        if (tied && east_data !== 8'h00)
+          fail($sformatf("east_data %02h in capture, expected the tied chain ends", east_data));
+      end
+    join
+    core_run = 1'b0;
+    $display("shift_load: %0d east words framed in capture", frames);
+    if (frames == 0) fail("no east word was framed in capture, so the scan-out multiplexers were not tried against east data");
+  endtask
+
   initial begin
     real watchdog_ns;
     if ($value$plusargs("period_ns=%f", period)) core_half = period / 2.0;
@@ -1485,6 +1675,7 @@ module bluffton_tb;
       "bist": run_bist();
       "resets": run_resets();
       "shift": run_shift();
+      "shift_load": run_shift_load();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     model.finish($realtime);
