@@ -142,6 +142,12 @@ port-doc:
 
 .PHONY: power-doc port-doc
 
+# The kit's antenna deck without diode credit, on the hand-off GDS
+antenna-strict:
+	scripts/antenna_strict.sh build/gds/bluffton_chip.gds build/decks/antenna
+
+.PHONY: antenna-strict
+
 floorplan-check: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
