@@ -11,7 +11,7 @@ except (OSError, ElementTree.ParseError, IndexError) as error:
     sys.exit(2)
 
 rules = {category.findtext("name"): category.findtext("description") or ""
-         for category in root.iter("category")}
+         for category in root.iter("category") if category.find("name") is not None}
 markers = collections.Counter(item.findtext("category").strip("'") for item in root.iter("item"))
 print(f"{sys.argv[1]}: {len(rules)} rules, {sum(markers.values())} markers")
 for rule, count in sorted(markers.items()):
