@@ -169,8 +169,9 @@ layout-check-faults:
 placed-odb:
 	@echo $(RESULTS)/3_3_place_gp.odb
 
-picture: place
-	PICTURE_DB=$(RESULTS)/3_3_place_gp.odb PICTURE_PNG=$(CURDIR)/runs/placed.png \
+# The legalized placement, after the SRAM interface cells have moved into the channels
+picture: cts
+	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_PNG=$(CURDIR)/runs/placed.png \
 	  openroad -no_splash -exit -python flow/picture.py
 
 # Any other flow target, such as orfs-clean_floorplan to restart from the floorplan
