@@ -58,6 +58,7 @@ if { $::env(REPAIR_CHECK) == "hold" } {
 } else {
   repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+  source [file join [file dirname [info script]] eco_buffers.tcl]
 }
 
 set unchanged {}
