@@ -79,8 +79,11 @@ Yosys with its slang frontend, OpenROAD and OpenROAD-flow-scripts in
 | `make cts`, `make groute`, `make route` | scan stitching and the clock tree with hold repair at the fast corner in each mode, global routing, detailed routing |
 | `make final` | fill, extraction and the final views, the timing ECO on the routed database, and the final stage again |
 | `make gds` | seal ring and Activ, GatPoly and metal fill, with a density report, into `build/gds/bluffton_chip.gds` |
-| `make signoff` | everything above, then `signoff` in the func and shift variants, power and IR with the bist activity, and the own checks; `build/signoff_logs/summary.txt` lists the verdicts |
-| `make views` | hand-off views in `build/views`: GDS, netlist, SPEF, the SDC of every mode, LEF, and Liberty of the slow and fast corners |
+| `make signoff` | everything above, then `signoff` in the func and shift variants, power and IR with the bist activity, and the own checks; `build/signoff_logs/summary.txt` lists the verdicts, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make views` | hand-off views in `build/views`: GDS, netlist, SPEF at maximum, typical and minimum RC, the SDC of every mode, LEF, and Liberty of the slow, typical and fast corners, each timed on its own corner's SPEF; the views check compares their pins with the netlist (`views-check-faults` plants a renamed and a missing pin) |
+| `make pad-map` | `doc/pad_map.rst` from the routed database |
+| `make power-doc`, `make port-doc` | `doc/power.rst` with the drop maps, and `doc/port_slack.rst`, from the sign-off folders in `build/signoff` |
+| `make antenna-strict` | the kit's antenna deck without diode credit on the hand-off GDS |
 | `make floorplan-check`, `make layout-check` | the floorplan targets, and the hold-buffer share, quadrant trees and scan balance of a database (`layout-check-faults` plants a fault for each row) |
 | `make picture`, `make routed-picture` | `runs/placed.png` from the placed database, `runs/routed.png` from the hand-off GDS |
 | `make model` | the Murphi models, outside CI: the design's rules must pass and the rejected rules must give counterexamples (`doc/model.rst`) |
