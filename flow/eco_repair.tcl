@@ -55,6 +55,7 @@ remove_fillers
 global_route -start_incremental
 if { $::env(REPAIR_CHECK) == "hold" } {
   repair_timing -hold -hold_margin $::env(REPAIR_MARGIN) -verbose
+  source [file join [file dirname [info script]] eco_hold_cells.tcl]
 } else {
   repair_design -slew_margin $::env(REPAIR_MARGIN) -cap_margin $::env(REPAIR_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
