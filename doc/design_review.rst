@@ -43,7 +43,7 @@ specification in the same way, and DR-22 by the stale sweep of the bench. Test p
      - serious
      - Square-wave shift clocks switched by ``test_scan_en`` give two quadrant trees a rising edge with no tester cycle, so half the chains shift one bit early.
      - 12.5 ns pulses from clock gates, divider held in reset while ``test_scan_en`` is low, ``core_clk`` stopped low across every change.
-     - netlist simulation of load, capture and unload under the tester protocol
+     - netlist simulation of load, capture and unload under the tester protocol, ``test=shift_load`` (chain lags on the final netlist in gatesim, the stagger seen at ``east_clk``) and the RTL assertions on the order of the group clocks in ``clock_reset``
    * - DR-6
      - serious
      - A reset synchronizer on ``spi_sclk``, which runs only during transfers, loses the first two bits of the first access after reset.
@@ -73,7 +73,7 @@ specification in the same way, and DR-22 by the stale sweep of the bench. Test p
      - moderate
      - March C- on eight SRAMs draws about 37 mW in the SRAMs, twice func, so a grid sized for func gives about 3.1% drop in BIST.
      - Grid sized for the heaviest of func, shift and bist.
-     - ``signoff run --only power,ir`` with the bist activity
+     - ``signoff run --only power,ir`` with the bist activity, in the ``closure`` run beside func and shift (``runs/closure.rst``)
    * - DR-12
      - minor
      - A queued trigger can collect hits with its tag that follow it in the stream, so a strict model reports extra hits.
