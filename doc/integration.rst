@@ -10,7 +10,7 @@ outputs. Word formats, registers and the behaviour behind the pads are in the sp
 designer and a test engineer need at the pins, with the sign-off figures of the routed design.
 
 Figures marked with a run come from the sign-off of the routed design recorded in
-``runs/signoff_final.rst`` (output folders ``bluffton-func``, ``bluffton-shift`` and
+``runs/closure.rst`` (output folders ``bluffton-func``, ``bluffton-shift`` and
 ``bluffton-bist``, and the own checks ``scan_shift``, ``netlist_bist`` and ``netlist_reset``).
 
 Clocks
@@ -158,21 +158,21 @@ Chain *k* shifts in from ``west_data[k]``, shifts out to ``east_data[k]`` and is
    * - 0, 1
      - 0
      - 0 ns
-     - 819, 820
+     - 825, 825
    * - 2, 3
      - 1
      - 12.5 ns
-     - 819, 820
+     - 826, 827
    * - 4, 5
      - 2
      - 25 ns
-     - 819, 819
+     - 825, 825
    * - 6, 7
      - 3
      - 37.5 ns
-     - 819, 819
+     - 825, 825
 
-A load or unload therefore takes 820 shift cycles, and the shorter chains take one leading filler bit.
+A load or unload therefore takes 827 shift cycles, and the shorter chains take leading filler bits.
 The test pins are set as follows.
 
 .. list-table::
@@ -269,8 +269,8 @@ What was run
        fast corners, extracted
      - ``bluffton-func``
      - met everywhere (port slack in the generated table)
-   * - Power and static IR drop in func and bist
-     - ``bluffton-func``, ``bluffton-bist``
+   * - Power and static IR drop in func, shift and bist
+     - ``bluffton-func``, ``bluffton-shift``, ``bluffton-bist``
      - within the limit (``power.rst``); estimates, since both are computed at the typical corner only and
        the SRAM power comes from the kit's typical Liberty
    * - Shift and capture through all eight chains on the final netlist, under the tester waveform above
@@ -287,10 +287,8 @@ What was run
 
 Not run or not met:
 
-* Power and IR drop in shift. The shift workload runs ``core_clk`` at 8.474 ns while mode shift is signed
-  off at 25 ns, so ``bluffton-shift`` gives no figure. Capture has no workload at all.
-* Slew and capacitance at SRAM pins fail at the slow corner (``signoff/pending``). They do not touch the
-  pads, but the design is not signed off until they are repaired.
+* Capture has no power workload of its own. The shift workload (``test=shift_load``) shifts at 25 ns
+  with random data on all eight chains and ends with a short capture.
 * No ATPG pattern set and no fault coverage exist yet. ``scan_shift`` flushes and captures with its own
   patterns and leaves out capture bits that depend on SRAM outputs or on flops off the chains.
 * The 10 pF board load lies above the output pad's Liberty limit (2.1 pF at the slow corner, 6.5 pF at the
