@@ -12,40 +12,48 @@ memory BIST.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the hand-off GDS of run `eco` on Metal2 to Metal5 (TopMetal1 and TopMetal2,
+The picture shows the hand-off GDS of run `closure` on Metal2 to Metal5 (TopMetal1 and TopMetal2,
 which carry the power grid over the whole core, are left out): SRAM pairs in two stacks at the
-west and east core edges, the standard-cell strip between them, the 72-pad ring and the seal ring.
+west and east core edges with their interface cells along the pair channels, the standard-cell strip
+between them, the 72-pad ring and the seal ring.
 
 ## Status
 
-The design is routed, sealed and filled, and `make signoff` has run on it in every variant
-(`runs/signoff_final.rst`). It is not signed off. Both whole runs ended SIGNOFF FAIL, because
-the pending list was completed while they ran; every failing item now stands in
-`signoff/pending` with its figure, and the electrical check run again with that list gave OPEN. Setup and hold pass in every mode
-at every corner, and so do LVS, DRC (main rules and density), antenna, IR drop in func and bist,
-crossings, equivalence, gatesim and the project's own checks. Open are slew and capacitance at
-SRAM pins (worst 0.97 ns against 0.595 ns and 81 fF against 64 fF), the shift workload's clock
-period and with it shift power and IR, the record row, and the routing check's count of the bond-pad ports on TopMetal2, which
-the locked limit `top_layer = "Metal5"` counts as signal layers.
+The chip is signed off. `make signoff` at commit `64e7efe` (`runs/closure.rst`) gave SIGNOFF PASS
+for `bluffton-func` and `bluffton-shift`, the bist variant's power and IR passed, the project's own
+checks passed, and `signoff/pending` is empty. `runs/signoff.csv` holds that run's figures.
 
-RTL freeze: the RTL is frozen at commit `e890b61` (port registers for the BIST results). Later
-RTL changes need a reason from a report, a review or a failing test.
+Two margins of that run are below those of the earlier sign-off, though both pass their limits: hold
+on the west link input `west_data[6]` is +0.028 ns (it was +0.041 ns), and the func drop is 0.687 %
+(it was 0.677 %). Their causes are in `runs/closure.rst`.
+
+RTL freeze: the RTL has been frozen since commit `e890b61` (port registers for the BIST results). Three
+changes followed, each named by a report or a test: the trailer carries the event's refused-hit count
+(the mutant report), the builder sums it from registers (setup at global route), and a column holds
+a trigger's stale bit through its service (the stale sweep of `test=expiry`, DR-22).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at the slow corner | setup slack +0.394 ns in every mode, extracted | `signoff_final` |
-| Hold at the fast corner | met | hold slack +0.041 ns in every mode and corner | `signoff_final` |
+| Core clock | 118 MHz (8.474 ns) at the slow corner | setup slack +0.537 ns, worst over every mode and corner, extracted | `closure` |
+| Hold at the fast corner | met | hold slack +0.028 ns, worst over every mode and corner | `closure` |
 | West link throughput | 211 words per 1,000 core cycles | 211.85 | bench `test=workload` |
 | Hits lost at rated occupancy | 0 | 0 | bench `test=workload` |
 | Trigger latency, empty queues | at most 14 core cycles | 10 | bench `test=latency` |
-| Standard cells | about 31,000 | 32,673 logic cells at synthesis, 40,658 with buffers and ties | `signoff_final` |
+| Standard cells | about 31,000 | 33,277 logic cells at synthesis, 41,380 with buffers and ties, 44,086 placed | `closure` |
 | Starting utilization | 53% | 52.5% | `place_lb4` |
-| Signal layers | Metal1 to Metal5 | routing on Metal2 to Metal5, none above; the 48 signal ports sit on TopMetal2 bond pads | `signoff_final` |
-| Scan groups | no group over 30%, chains within 5% | 25.0% in every group, chains of 819 and 820 flops; shift simulation passes on all eight chains | `signoff_final` |
-| Quadrant trees | balanced | means 0.108 ns apart (limit 0.15 ns) | `signoff_final` |
-| Static IR drop | 2% per rail at 1.25 times each mode's power | 0.68% in func, 0.73% in bist, at the workload's power (limit 1.6%); shift not measured, since the shift workload's period fails | `signoff_final` |
-| Hold buffers | under 8% of cell area | 0.34 (168 cells)% | `signoff_final` |
-| Sign-off | SIGNOFF PASS in func and shift | not met: FAIL in both whole runs, every failing item on `signoff/pending` (electrical at SRAM pins, bond-pad ports on TopMetal2, shift workload period and shift IR, record) | `signoff_final` |
+| Die | at most 5,062,500 um2 | 2,250 um square, 5,062,500 um2 | `closure` |
+| Signal layers | Metal1 to Metal5 | no wire on TopMetal1 or TopMetal2; the 48 signal ports sit on their bond pads | `closure` |
+| Slew and capacitance | Liberty and SDC limits | met at every pin but the output pads, whose 10 pF board load is listed | `closure` |
+| Scan groups | no group over 30%, chains within 5% | 25.0% in every group, chains of 825 to 827 flops; shift simulation passes on all eight chains | `closure` |
+| Quadrant trees | balanced | means 0.059 ns apart (limit 0.15 ns) | `closure` |
+| Static IR drop | 2% per rail at 1.25 times each mode's power | 0.687% in func, 0.331% in shift, 0.743% in bist, at the workload's power (limit 1.6%) | `closure` |
+| Power | | 54.3 mW in func, 34.3 mW in shift, 59.2 mW in bist, typical corner | `closure` |
+| Hold buffers | under 8% of cell area | 0.42% (208 cells) | `closure` |
+| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS in both | `closure` |
+
+Power and IR drop are typical-corner figures with the kit's typical SRAM view, so they are estimates
+(`doc/power.rst`). The kit's extra DRC rules and the stricter antenna deck were run on the final GDS
+as well (`runs/release_1_0.rst`).
 
 ## Layout of the repository
 
@@ -58,7 +66,7 @@ RTL changes need a reason from a report, a review or a failing test.
 | `flow/` | OpenROAD-flow-scripts configuration and our own Tcl hooks |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | CI, sign-off and GDS scripts and the project's own checks |
-| `doc/` | specification, interface, design review, test plan, protocol models |
+| `doc/` | specification, interface, design review, test plan, protocol models, integration notes, pad map, power and IR drop |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | benches of the netlist simulations |
 
@@ -104,3 +112,6 @@ own scripts cover what it does not measure, and each was seen to fail on a bad i
 | `scripts/scan_sim.py` | chains traced from the netlist, flush and capture through all eight chains under the tester waveform |
 | `scripts/netlist_sim.sh` | four-state reset simulation and the BIST run on the final netlist in Icarus with the kit's models |
 | `scripts/gds_density.py` | the density of every layer, globally and in 800 um windows, of the hand-off GDS |
+| `scripts/check_views.py` | pins and directions of the LEF and every Liberty view against the netlist's top ports and the 72 pads |
+| `scripts/antenna_strict.sh` | the kit's antenna deck without diode credit, with markers counted by rule (`scripts/lyrdb_count.py`) |
+| `scripts/ir_report.py`, `scripts/port_slack.py` | the power and IR page and the port slack page, which refuse a missing or inconsistent sign-off figure |
