@@ -145,8 +145,8 @@ counted an error.
        through the capture clock
      - ``east_data`` either stays at the tied chain ends for the whole shift
        (RTL and synthesis netlist) or each ``east_data[k]`` repeats
-       ``west_data[k]`` at one lag of 800 to 840 cycles (the final netlist
-       gives 819 and 820), printed per chain; in capture, east words are
+       ``west_data[k]`` at one lag of 800 to 840 cycles (the final netlist of
+       the ``closure`` run gives 825 to 827, as the layout check counts), printed per chain; in capture, east words are
        framed while ``east_data`` stays at the tied chain ends; ``east_clk``
        (the group 3 clock in test mode) low 20 ns and high 45 ns into every
        shift cycle; activity for shift power between ``FIGURE shift_from_ns``
