@@ -23,6 +23,10 @@ The chip is signed off. `make signoff` at commit `64e7efe` (`runs/closure.rst`) 
 for `bluffton-func` and `bluffton-shift`, the bist variant's power and IR passed, the project's own
 checks passed, and `signoff/pending` is empty. `runs/signoff.csv` holds that run's figures.
 
+Release 1.0 (tag `v1.0`) is that layout. `signoff run --release` passed on `bluffton-func` and
+`bluffton-shift`, and the hand-off views in `build/views` (`make views`) come from the same database
+and netlist (`runs/release_1_0.rst`). Nothing of the sign-off is open.
+
 Two margins of that run are below those of the earlier sign-off, though both pass their limits: hold
 on the west link input `west_data[6]` is +0.028 ns (it was +0.041 ns), and the func drop is 0.687 %
 (it was 0.677 %). Their causes are in `runs/closure.rst`.
