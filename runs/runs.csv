@@ -15,3 +15,4 @@ eco,rtl at e890b61,constraints/*.sdc,GDS,see signoff_final: 28 buffers and 5 dio
 signoff_final,eco,constraints/*.sdc,sign-off,func OPEN (electrical at SRAM pins; top layer); shift FAIL (workload period); own checks pass,40658,32673,,805554,52.5,62.9,0.394,0.041,45,signoff_final.rst
 sram_channels,rtl at e890b61,constraints/func.sdc,ECO design session,"trial: 0 SRAM slew or capacitance misses after routing at maximum RC; setup -0.180 ns before the ECO (reset chain into the channel flops)",,,,,52.5,,-0.180,,40,sram_channels.rst
 closure,rtl with the trailer refused-hit field and the stale-bit fix,constraints/*.sdc,sign-off,func PASS; shift PASS; bist power and IR see closure.rst,41380,33277,,815068,52.5,,0.537,0.028,105,closure.rst
+release_1_0,closure,constraints/*.sdc,release,func PASS and shift PASS with --release; extra DRC rules 0 markers; strict antenna 0 markers,41380,33277,,815068,52.5,,0.537,0.028,45,release_1_0.rst
