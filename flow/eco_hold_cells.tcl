@@ -1,7 +1,9 @@
 # Delay cells for what repair_timing -hold leaves
 # repair_timing -hold leaves a few endpoints under its margin (RSZ-0064), among them the scan link into
-# u_column.copy_stale at +0.019 ns in the closure run's sign-off. Each such endpoint with at least 1 ns of setup
-# slack gets a sg13g2_dlygate4sd1_1 in front of its pin.
+# u_column.copy_stale at +0.019 ns in the closure run's sign-off, and the west_data[7] input at +0.019 ns in the
+# base_layers_2 run (the resizer reported it and added nothing). Each such endpoint with at least 1 ns of setup
+# slack gets a sg13g2_dlygate4sd1_1 in front of its pin. The caller has read the extraction again, since the
+# resizer's own estimate hid that endpoint from this report.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
 set margin $::env(REPAIR_MARGIN)

@@ -70,6 +70,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 global_route -start_incremental
 if { $::env(REPAIR_CHECK) == "hold" } {
   repair_timing -hold -hold_margin $::env(REPAIR_MARGIN) -verbose
+  # repair_timing leaves the timer on its own estimated parasitics, under which the west_data[7] input path read
+  # +0.100 ns where the extraction reads +0.019 ns, so the delay cells below are chosen on the extraction again.
+  read_spef $corner_spef
   source [file join [file dirname [info script]] eco_hold_cells.tcl]
 } elseif { $::env(REPAIR_CHECK) == "setup" } {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
