@@ -222,6 +222,40 @@ bench:
 model:
 	$(MAKE) -C model
 
+# tb/sram_macro_model.sv beside the kit's SRAM model, built as the sign-off command builds the bench. Both models
+# define the same module, so the own model is compiled from a copy with the module renamed.
+SRAM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_KIT_FILES = $(SRAM_KIT)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_KIT)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_COMPARE = build/sram_compare
+SRAM_COMPARE_SEED = 1
+# Words and read registers start random where the four-state kit model starts at X
+SRAM_COMPARE_RUN = +verilator+seed+1 +verilator+rand+reset+2
+
+sram-compare:
+	test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	for file in $(SRAM_KIT_FILES); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	rm -rf $(SRAM_COMPARE)
+	mkdir -p $(SRAM_COMPARE)
+	sed 's/^module RM_IHPSG13_1P_512x32_c2_bm_bist\b/module own_sram_model/' tb/sram_macro_model.sv > $(SRAM_COMPARE)/own_sram_model.sv
+	grep -q '^module own_sram_model\b' $(SRAM_COMPARE)/own_sram_model.sv || { echo "tb/sram_macro_model.sv: module not renamed"; exit 1; }
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique -j 2 --Mdir $(SRAM_COMPARE)/obj --top-module sram_compare_tb -o sram_compare \
+	  tb/bluffton_model.sv $(SRAM_COMPARE)/own_sram_model.sv $(SRAM_KIT_FILES) tb/sram_compare_tb.sv \
+	  > $(SRAM_COMPARE)/build.log 2>&1 || { tail -20 $(SRAM_COMPARE)/build.log; exit 1; }
+	$(SRAM_COMPARE)/obj/sram_compare $(SRAM_COMPARE_RUN) +seed=$(SRAM_COMPARE_SEED) > $(SRAM_COMPARE)/run.log 2>&1; \
+	  status=$$?; cat $(SRAM_COMPARE)/run.log; \
+	  test $$status -eq 0 && grep -v '^- ' $(SRAM_COMPARE)/run.log | tail -1 | grep -qx 'SRAM COMPARE PASS'
+
+# The same comparison with bit 13 of the own model's reads stuck at 1 must fail with A_DOUT mismatches.
+sram-compare-faults: sram-compare
+	$(SRAM_COMPARE)/obj/sram_compare $(SRAM_COMPARE_RUN) +seed=$(SRAM_COMPARE_SEED) +stuck_bit=13 \
+	  > $(SRAM_COMPARE)/stuck.log 2>&1; \
+	  status=$$?; cat $(SRAM_COMPARE)/stuck.log; \
+	  test $$status -ne 0 && grep -q '^MISMATCH ' $(SRAM_COMPARE)/stuck.log && ! grep -q 'SRAM COMPARE PASS' $(SRAM_COMPARE)/stuck.log \
+	  || { echo "Fault not caught: stuck bit 13"; exit 1; }
+
+.PHONY: sram-compare sram-compare-faults
+
 # Seal ring and density fill on the routed GDS, then its density figures
 .PHONY: gds
 gds: $(RESULTS)/6_final.gds

@@ -33,7 +33,9 @@ multiplexer, masked write, write-through read, read register on ``A_DOUT``)
 and has one fault that the bench switches on through variables of
 ``bluffton_model_pkg``: one bit of one SRAM's reads stuck at a value. The SRAM
 is found from the instance's path, which holds ``g_column[N]`` in the RTL and
-in both netlists. Only the failing BIST of ``bist`` switches it on.
+in both netlists. Only the failing BIST of ``bist`` switches it on. The model
+is checked against the kit's model as described in `SRAM model against the
+kit's model`_.
 
 The west link is driven at full rate (one word every four ``west_clk``
 cycles), ``west_clk`` runs at 10 ns with an odd phase to the core clock, and
@@ -204,6 +206,147 @@ every other.
 
 The twelve runs take 3.1 to 3.6 s together on the RTL (Verilator, as the sign-off
 command runs them), against the 40 s that the bench is given.
+
+SRAM model against the kit's model
+----------------------------------
+
+``make sram-compare`` builds ``tb/sram_compare_tb.sv`` with Verilator, with
+the defines and X options that the sign-off command uses for the bench
+(``FUNCTIONAL``, ``--x-initial unique``). The testbench places the kit's
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` from ``$PDK_ROOT`` and
+``tb/sram_macro_model.sv`` side by side. Both models define the same module,
+so the own model is compiled from a copy in ``build/sram_compare`` with the
+module renamed. Both get the same pins in every cycle, and ``A_DOUT`` of each
+is compared with the other and with the word that the testbench expects,
+once per cycle before the inputs change. The stimulus comes from a fixed seed
+(1, printed, ``+seed=N`` for another). The target fails on a missing kit file,
+on a build error, on a non-zero exit and when the last line is not
+``SRAM COMPARE PASS``.
+
+The stimulus runs in phases. Up to and including ``bist`` the pins keep the
+limits that ``sram_512x32`` and its drivers set: ``A_BM`` and ``A_BIST_BM``
+all ones, ``A_DLY`` high, and the memory enable of each port high exactly
+when one of its write and read enables is. The port that ``A_BIST_EN`` does
+not select gets random values. The ``open`` phase lifts these limits as well,
+to see differences that the chip cannot reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Phase
+     - Cycles
+     - Pins
+   * - ``power-up``
+     - 2,000
+     - functional port, 70 % reads and 10 % writes before anything else, so
+       that most reads find words never written
+   * - ``fill``
+     - 513
+     - a write to every address, then one read
+   * - ``functional``
+     - 25,000
+     - functional port with 40 % reads and 40 % writes, random values on the
+       BIST port while ``A_BIST_EN`` is low
+   * - ``march``
+     - 5,120
+     - March C- on the BIST port, in the order that ``mbist`` runs it
+   * - ``bist``
+     - 15,000
+     - as ``functional``, with BIST sessions of 16 to 615 random BIST
+       operations entered and left with the idle cycles of ``mbist``, solid
+       backgrounds in 70 % of BIST writes, and random values on the functional
+       port while ``A_BIST_EN`` is high
+   * - ``open``
+     - 10,000
+     - every enable of both ports random, random masks (all ones, none, whole
+       bytes or any bits), ``A_DLY`` random, ``A_BIST_EN`` toggled in any cycle
+   * - ``sweep``
+     - 512
+     - a read of every address
+
+Addresses repeat the last one in 30 % of accesses and fall on 0, 1, 256 or
+511 in another 15 %, so that reads and writes meet back to back at one
+address. Each of these cases must occur at least once or the run fails: read,
+write, write with read, masked write, each back-to-back pair at one address,
+BIST read and write, a change of ``A_BIST_EN``, a memory enable without read
+or write, and ``A_DLY`` low.
+
+Some pins and effects are left out. ``A_BIST_CLK`` is tied to ``A_CLK``, as
+in ``sram_512x32``, because the chip has one clock on both and a second clock
+would only exercise the models' clock multiplexer. Since ``FUNCTIONAL`` is
+defined, the kit's specify block with its 1 ns clock-to-output delay and its
+timing checks takes no part. The run is two-state, so no X is driven on an
+input.
+
+The kit's model holds X in every word until it is written and in ``A_DOUT``
+until its first read. In the two-state run these bits start random, since the
+target runs with ``+verilator+rand+reset+2`` and each model draws its own
+values. The testbench keeps a known mask for every word and for ``A_DOUT``,
+takes the bits of a write under the mask as known, and compares only known
+bits. Unknown bits are counted and never taken as a match. After the ``fill``
+phase no bit may be unknown. Without ``+verilator+rand+reset+2``, as the
+bench runs, both models start at zero and the unknown bits agree.
+
+The run on seed 1 took about 10 s, build included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Value
+   * - cycles
+     - 58,145
+   * - cycles with a known bit on ``A_DOUT``
+     - 56,307
+   * - output bits compared
+     - 1,801,824
+   * - unknown bits left out (all in ``power-up`` and ``fill``)
+     - 58,848, of which 31,261 differ between the models
+   * - cycles with ``A_DOUT`` differing between the models
+     - 0
+   * - cycles with either model off the expected word
+     - 0
+
+No difference was found, including the ``open`` phase, so the own model
+behaves as the kit's model on every pattern above.
+
+``make sram-compare-faults`` runs the same binary with ``+stuck_bit=13``,
+which sets bit 13 of every read of the own model to 1 through
+``bluffton_model_pkg`` (the testbench places the model as column 0). It passes
+only when the comparison fails with mismatches. It did, with ``A_DOUT``
+differing in 33,778 cycles over every phase but ``fill``, the first one in
+cycle 136 (``kit 63a3d098 own 63a3f098``, a read of address 1ff).
+
+Five changes to a scratch copy of the own model were each run once, and each
+failed the comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Change
+     - Phases that failed
+     - Cycles differing
+   * - no write-through (a write with ``A_REN`` leaves ``A_DOUT``)
+     - ``open``
+     - 4,795
+   * - a write with ``A_REN`` loads the old word
+     - ``open``
+     - 4,338
+   * - write ignores the mask
+     - ``open``, ``sweep``
+     - 5,839
+   * - read without ``A_MEN``
+     - ``open``
+     - 3,767
+   * - ``A_BIST_ADDR`` ignored
+     - ``march``, ``bist``, ``open``, ``sweep``
+     - 21,336
+
+The first four are reached only in ``open`` (``sweep`` reads back what
+``open`` wrote), because the chip never writes with ``A_REN`` high, never
+masks, and never reads with its memory enable low.
 
 Planted faults and open failures
 --------------------------------
