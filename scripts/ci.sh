@@ -35,6 +35,7 @@ mkdir -p build/ci
 
 step lock signoff lock
 step rtl_checks signoff_step build/ci/rtl.log run signoff/bluffton.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_rtl
+step sram_model make sram-compare-faults
 step flow_place make place
 step floorplan_check make floorplan-check
 step early_signoff signoff_step build/ci/early.log run signoff/bluffton.toml --early "$(make -s placed-odb)" -j 4 --out build/ci/signoff_early

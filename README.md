@@ -97,7 +97,7 @@ Yosys with its slang frontend, OpenROAD and OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, the floorplan target check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the SRAM model against the kit's model (`make sram-compare-faults`), the flow through global placement with its checks, the floorplan target check, and `signoff run --early` on the placed database |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make synth`, `make place` | the flow up to synthesis or global placement in `build/flow` |
 | `make cts`, `make groute`, `make route` | scan stitching and the clock tree with hold repair at the fast corner in each mode, global routing, detailed routing |
