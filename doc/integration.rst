@@ -9,8 +9,8 @@ outputs. Word formats, registers and the behaviour behind the pads are in the sp
 (``spec.rst``) and the interface description (``interface.rst``). This page gives what a module
 designer and a test engineer need at the pins, with the sign-off figures of the routed design.
 
-Figures marked with a run come from the sign-off of the routed design recorded in
-``runs/closure.rst`` (output folders ``bluffton-func``, ``bluffton-shift`` and
+Figures marked with a run come from the sign-off of release 1.1, recorded in
+``runs/release_1_1.rst`` (output folders ``bluffton-func``, ``bluffton-shift`` and
 ``bluffton-bist``, and the own checks ``scan_shift``, ``netlist_bist`` and ``netlist_reset``).
 
 Clocks

@@ -12,33 +12,27 @@ memory BIST.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the hand-off GDS of run `closure` on Metal2 to Metal5 (TopMetal1 and TopMetal2,
-which carry the power grid over the whole core, are left out): SRAM pairs in two stacks at the
-west and east core edges with their interface cells along the pair channels, the standard-cell strip
-between them, the 72-pad ring and the seal ring.
+The picture shows the hand-off GDS of release 1.1 (run `base_layers_3`) on Metal2 to Metal5
+(TopMetal1 and TopMetal2, which carry the power grid over the whole core, are left out): SRAM pairs
+in two stacks at the west and east core edges with their interface cells along the pair channels,
+the standard-cell strip between them, the 72-pad ring and the seal ring. The decap and spare cells
+lie in the rows and draw nothing above Metal1.
 
 ## Status
 
-Release 1.1 (base layers with decap and spare cells) is in work and not released. `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit `6d0ec4e` gave SIGNOFF PASS for `bluffton-func`
-and `bluffton-shift`, and the bist variant's power and IR passed (`runs/decap_spares.rst`,
-`runs/signoff.csv`). The layout carries 51,554 decap cells (1,692 pF, `doc/decap_cells.rst`) and 564
-spare cells in 47 clusters (`doc/spare_cells.rst`). Still open for the release:
-
-- Hold at the fast corner on the west link inputs (`west_data[7]` into `u_west_rx`) is +0.019 ns in
-  func and bist, below the target of +0.041 ns and below release 1.0's +0.028 ns, after three
-  attempts (extraction between the ECO sessions, a 0.07 ns margin, a second round of hold sessions).
-  Shift and capture read +0.071 ns.
-- The scan shift simulation's self-test failed in that run on the spare flops. The script was fixed
-  after it (commit `03af08f`) and passes on the same netlist, but no whole `make signoff` has run
-  since.
-- The bench phases added after `6d0ec4e` (failing BIST, stale triggers in the queue and mid-service,
-  refused-hit saturation) ran on the RTL and the earlier netlists only.
-- `signoff run --release`, `make views` and the release record were not run.
+Release 1.1 is commit `9000632` (`runs/release_1_1.rst`). It adds decap and spare cells to the
+base layers of release 1.0, whose RTL it keeps. `make signoff SIGNOFF_ARGS=--record` from a clean
+clone of that commit gave SIGNOFF PASS for `bluffton-func` and `bluffton-shift`, the bist
+variant's power and IR passed, and all five own checks passed (`runs/signoff.csv`). `signoff run
+--release` then passed on both variants, and `make views` wrote the hand-off views and passed its
+check. The layout carries 51,554 decap cells (1,692 pF, `doc/decap_cells.rst`) and 564 spare cells
+in 47 clusters (`doc/spare_cells.rst`). Hold at the fast corner is +0.070 ns in every mode, above
+the release's target of +0.041 ns. Later commits change no file that the layout or the sign-off
+reads.
 
 Release 1.0 is commit `6913039` (`runs/release_1_0.rst`). `make signoff` there gave SIGNOFF PASS
 for `bluffton-func` and `bluffton-shift` (setup +0.537 ns, hold +0.028 ns, drop 0.687 % in func),
-and `signoff run --release` passed on both.
+and `signoff run --release` passed on both. It can still be built from that commit.
 
 RTL freeze: the RTL has been frozen since commit `e890b61` (port registers for the BIST results). Three
 changes followed, each named by a report or a test: the trailer carries the event's refused-hit count
@@ -48,24 +42,24 @@ changes no RTL.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at the slow corner | setup slack +0.506 ns, worst over every mode and corner, extracted | `base_layers_2` |
-| Hold at the fast corner | met; +0.041 ns for release 1.1 | +0.019 ns in func and bist (`west_data[7]`), +0.071 ns in shift and capture; target missed | `base_layers_2` |
+| Core clock | 118 MHz (8.474 ns) at the slow corner | setup slack +0.522 ns, worst over every mode and corner, extracted | `base_layers_3` |
+| Hold at the fast corner | met; +0.041 ns for release 1.1 | +0.070 ns in func, shift, capture and bist (`west_data[7]` +0.098 ns) | `base_layers_3` |
 | West link throughput | 211 words per 1,000 core cycles | 211.85 | bench `test=workload` |
 | Hits lost at rated occupancy | 0 | 0 | bench `test=workload` |
 | Trigger latency, empty queues | at most 14 core cycles | 10 | bench `test=latency` |
-| Standard cells | about 31,000 | 33,277 logic cells at synthesis, 41,380 with buffers and ties, 44,829 placed | `base_layers_2` |
+| Standard cells | about 31,000 | 33,277 logic cells at synthesis, 41,380 with buffers and ties, 44,830 placed | `base_layers_3` |
 | Starting utilization | 53% | 52.5% | `place_lb4` |
 | Die | at most 5,062,500 um2 | 2,250 um square, 5,062,500 um2 | `closure` |
 | Signal layers | Metal1 to Metal5 | no wire on TopMetal1 or TopMetal2; the 48 signal ports sit on their bond pads | `closure` |
 | Slew and capacitance | Liberty and SDC limits | met at every pin but the output pads, whose 10 pF board load is listed | `closure` |
-| Scan groups | no group over 30%, chains within 5% | 25.0% in every group, chains of 825 to 827 flops; shift simulation passes on all eight chains | `closure` |
-| Quadrant trees | balanced | means 0.059 ns apart (limit 0.15 ns) | `closure` |
-| Static IR drop | 2% per rail at 1.25 times each mode's power | 0.651% in func, 0.318% in shift, 0.701% in bist, at the workload's power (limit 1.6%) | `base_layers_2` |
-| Power | | 54.0 mW in func, 34.2 mW in shift, 58.9 mW in bist, leakage 50.7 uW, typical corner | `base_layers_2` |
-| Hold buffers | under 8% of cell area | 0.42% (208 cells) | `closure` |
-| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS in both | `base_layers_2` |
-| Decap cells | | 51,554, 1,692 pF, ten times the clock network's charge per cycle | `base_layers_2` |
-| Spare cells | 1 to 2% of the logic cells | 564 (1.7%) in 47 clusters, with 188 tie cells | `base_layers_2` |
+| Scan groups | no group over 30%, chains within 5% | 25.0% in every group, chains of 825 to 827 flops; shift simulation passes on all eight chains | `base_layers_3` |
+| Quadrant trees | balanced | means 0.087 ns apart (limit 0.15 ns) | `base_layers_3` |
+| Static IR drop | 2% per rail at 1.25 times each mode's power | 0.651% in func, 0.318% in shift, 0.715% in bist, at the workload's power (limit 1.6%) | `base_layers_3` |
+| Power | | 54.0 mW in func, 34.2 mW in shift, 60.4 mW in bist, leakage 50.7 uW, typical corner | `base_layers_3` |
+| Hold buffers | under 8% of cell area | 0.53% (265 cells) | `base_layers_3` |
+| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS in both, and with `--release` | `base_layers_3`, `release_1_1` |
+| Decap cells | | 51,554, 1,692 pF, ten times the clock network's charge per cycle | `base_layers_3` |
+| Spare cells | 1 to 2% of the logic cells | 564 (1.7%) in 47 clusters, with 188 tie cells | `base_layers_3` |
 
 Power and IR drop are typical-corner figures with the kit's typical SRAM view, so they are estimates
 (`doc/power.rst`). The kit's extra DRC rules and the stricter antenna deck were run on the final GDS
