@@ -4,8 +4,9 @@ release_1_1
 Release 1.1 is the layout of run ``base_layers_3``, built by ``make signoff SIGNOFF_ARGS=--record``
 in a clean clone of commit ``9000632`` with an empty build folder. It has the RTL of release 1.0,
 which did not change, and adds decap and spare cells to the base layers. Later commits touch only
-``doc/``, ``runs/``, the README, the SRAM model comparison in ``tb/`` with its Makefile targets, and
-CI, so nothing that the layout or the sign-off reads changed after that run.
+``doc/``, ``runs/``, the README, CI, ``scripts/release_compare.py``, and the SRAM model comparison
+in ``tb/`` with its Makefile targets, so nothing that the layout or the sign-off reads changed after
+that run.
 
 What changed from release 1.0
 -----------------------------
@@ -123,7 +124,9 @@ Their figures equal those of the record run, and the record check passed against
 ``runs/signoff.csv``. Release 1.0's runs counted 30 items because its lock check ran in the main
 checkout.
 
-``make view-files`` then wrote the hand-off views of this layout in ``build/views`` (GDS, netlist,
+``make view-files``, the second half of ``make views``, then wrote the hand-off views of this layout.
+The first half, ``final gds``, was left out because its ``gds`` step writes the GDS again, and the
+release runs were reading it. The views went to ``build/views`` (GDS, netlist,
 SPEF at maximum, typical and minimum RC, the SDC of every mode, LEF, and Liberty of the slow,
 typical and fast corners, each written in a session of its own corner), and the views check passed
 (``Views check passed: 4 views against 52 pins of 72 pads``). ``make views-check-faults`` failed the
@@ -264,3 +267,51 @@ fourfold to 0.1 % of the total. The bist workload is longer at 1.1 (193 us again
 ``test=bist`` now runs a second BIST, with a stuck SRAM bit, after the passing one, and its higher
 share of BIST cycles raises the mean power by 1.2 mW. The drop in bist fell even so.
 
+Decks not run at sign-off
+-------------------------
+
+The kit's extra DRC rules ran on the release GDS in the deck variant ``-D decks=extra``, with
+``--only drc -j 2 --out build/signoff/extra-drc``, beside the release runs:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4105 s
+   note: not counted: 915 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Markers
+   * - front end
+     - 41
+     - 0
+   * - back end
+     - 541
+     - 915, all Pad.fR inside the kit's pad cells, as in release 1.0
+   * - extra rules
+     - 272
+     - 0
+   * - density
+     - 7
+     - 0
+   * - wells
+     - 9
+     - 0
+
+The antenna deck without diode credit (``make antenna-strict``) found one net over its limit, where
+release 1.0 had none. It is an input net of ``_51397_`` (``sg13g2_a21oi_1``, at 1305.1, 1024.4 um)
+with a cumulative ratio of 200.24 up to Metal4 against 200, 184 of it from Metal4, and no diode.
+The deck reports it once on each layer from Metal4 to TopMetal2, with both gate fingers, which makes
+8 markers. The kit's own antenna deck, which sign-off runs, passes it. The ratio is 0.1 % over the
+limit of a deck that is stricter than the kit's, so the net stays as it is and is listed here.
+
+Not run
+-------
+
+- No lock check ran in the clone, which has no locked limits beside it. ``signoff lock`` passes on
+  main in ``make ci``.
+- Power and IR drop are typical-corner estimates with the kit's typical SRAM view, as at release 1.0.
+- The ECO's hold change was tried on one hold session of the earlier database before the record run.
+  No run compared it with the previous ECO on the same database beyond that session.

@@ -24,7 +24,7 @@ Release 1.1 is commit `9000632` (`runs/release_1_1.rst`). It adds decap and spar
 base layers of release 1.0, whose RTL it keeps. `make signoff SIGNOFF_ARGS=--record` from a clean
 clone of that commit gave SIGNOFF PASS for `bluffton-func` and `bluffton-shift`, the bist
 variant's power and IR passed, and all five own checks passed (`runs/signoff.csv`). `signoff run
---release` then passed on both variants, and `make views` wrote the hand-off views and passed its
+--release` then passed on both variants, and the hand-off views (`make view-files`) passed their
 check. The layout carries 51,554 decap cells (1,692 pF, `doc/decap_cells.rst`) and 564 spare cells
 in 47 clusters (`doc/spare_cells.rst`). Hold at the fast corner is +0.070 ns in every mode, above
 the release's target of +0.041 ns. Later commits change no file that the layout or the sign-off
@@ -62,8 +62,9 @@ changes no RTL.
 | Spare cells | 1 to 2% of the logic cells | 564 (1.7%) in 47 clusters, with 188 tie cells | `base_layers_3` |
 
 Power and IR drop are typical-corner figures with the kit's typical SRAM view, so they are estimates
-(`doc/power.rst`). The kit's extra DRC rules and the stricter antenna deck were run on the final GDS
-as well (`runs/release_1_0.rst`).
+(`doc/power.rst`). The kit's extra DRC rules ran on the release 1.1 GDS as well and found nothing. The
+antenna deck without diode credit found one net at a ratio of 200.24 against 200, which the kit's own
+deck passes (`runs/release_1_1.rst`).
 
 ## Layout of the repository
 
