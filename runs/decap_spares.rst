@@ -197,4 +197,5 @@ total. Hold at the west link inputs is the one figure below release 1.0, and bel
 +0.041 ns, after three attempts: extraction between the ECO sessions, a margin of 0.07 ns, and a
 second round of hold sessions. The path is the pad's output straight into ``u_west_rx`` through one
 ``dlygate4sd3_1``; a fix that the resizer does not make, such as a second delay cell placed by
-``flow/eco_hold_cells.tcl`` at a margin above the resizer's, was not run.
+``flow/eco_hold_cells.tcl`` at a margin above the resizer's, was not run. The cause turned out to lie
+in the ECO session itself, and its fix is recorded in ``runs/release_1_1.rst``.
