@@ -152,9 +152,11 @@ ignore writes. RC marks a counter that any write clears.
      - [15:0] phase step of the crossing counter's free run
    * - 0x04
      - ``STATUS``
-     - R
+     - R; [5] RC
      - 0
-     - [0] BIST done, [1] BIST fail, [2] BIST running, [3] event path in reset, [4] link in reset
+     - [0] BIST done, [1] BIST fail, [2] BIST running, [3] event path in reset, [4] link in reset,
+       [5] ``BUSY_SEEN``: the synchronized ``east_busy`` was high in some core cycle since the last clear (release 1.2;
+       release 1.1 reads zero)
    * - 0x05
      - ``BIST_FAIL``
      - R
@@ -215,6 +217,14 @@ Counters saturate at 0xFFFF. Counters are cleared by the chip reset and the
 event-path reset. ``CONTROL``, ``WINDOW`` and ``CROSSING_STEP`` are cleared only by
 the chip reset.
 
+``STATUS[5]`` (``BUSY_SEEN``) is set at the end of every core cycle in which the
+synchronized ``east_busy`` is high and holds until it is cleared. Any write to
+``STATUS`` clears it, whatever the data, and changes no other bit; the chip reset
+and the event-path reset clear it as they clear the counters. A high level of
+``east_busy`` at its pad that lasts at least two core periods (16.948 ns) is
+always seen; a shorter one may be missed. Bits 0 to 4 of ``STATUS`` are levels
+and ignore writes.
+
 Where requests meet
 -------------------
 
@@ -243,6 +253,13 @@ Where requests meet
      - The new value applies from the next cycle; words in the broadcast stages may see either value
    * - A counter write and an increment in one cycle
      - The counter reads zero afterwards
+   * - A write to ``STATUS`` in a cycle in which the synchronized ``east_busy`` is high
+     - ``BUSY_SEEN`` reads zero afterwards; a busy that is still high sets it again in the next cycle
+   * - A read of ``STATUS`` in the cycle in which ``BUSY_SEEN`` is set
+     - The read returns the bit as it stood before that cycle; the next read returns it set
+   * - The event-path reset while ``east_busy`` is high
+     - ``BUSY_SEEN`` stays zero for as long as the reset lasts, and is set at the end of the first cycle after the
+       reset ends in which the synchronized busy is high
    * - A frame strobe before the fourth byte
      - The partial word is cut and counted; the strobe's byte starts a new word
    * - A west word while ``west_fifo`` is full

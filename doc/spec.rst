@@ -366,6 +366,25 @@ at zero. A write to ``WINDOW`` or ``CROSSING_STEP`` takes effect in the next cor
 cycle, and hits or triggers already in the broadcast stages may be judged with
 either value.
 
+``STATUS[5]`` (``BUSY_SEEN``, from release 1.2) tells the readout system that the
+east receiver held the link between two polls, however short the hold. It is set
+at the end of every core cycle in which the synchronized ``east_busy`` (the
+output of ``u_sync_east_busy``, which ``east_tx`` reads) is high, and it holds
+until it is cleared. It is cleared by the chip reset, held at zero while the
+event path is in reset, as the counters are, and cleared by any SPI write to
+address 0x04, whatever the data. A write to 0x04 changes no other bit. A write
+in the cycle in which the bit would be set leaves it at zero, as a counter write
+does. A read returns the bit as it stood at the start of the cycle in which the
+core takes the read.
+
+The synchronizer's first stage samples ``east_busy`` on every rising
+``core_clk`` edge. A high level at the pad that lasts at least two core periods
+(16.948 ns) spans two rising edges, of which at most one can fall inside the
+flop's setup and hold window, so at least one edge takes it cleanly and the
+synchronized busy is high for at least one cycle: such a level is always seen.
+A shorter level may fall between edges, or meet only an edge that resolves low,
+and may be missed. Release 1.1 has no ``BUSY_SEEN``; its bit 5 reads zero.
+
 Clocks
 ------
 
@@ -436,7 +455,7 @@ Resets
      - 4 ``west_clk`` cycles, which any SPI write sequence exceeds
    * - event path
      - ``CONTROL.EVENT_RESET``, or ``test_bist_en`` high (synchronized)
-     - the event path and its counters, not the configuration
+     - the event path, its counters and ``BUSY_SEEN``, not the configuration
      - 4 core cycles, which any SPI write sequence exceeds
    * - SPI
      - ``rst_n`` low or ``spi_cs_n`` high, asynchronous
@@ -471,7 +490,7 @@ While a reset is asserted the ports behave as follows.
      - toggling
    * - ``spi_miso``
      - low
-     - SPI works, counters read zero
+     - SPI works, counters and ``BUSY_SEEN`` read zero
      - SPI works
    * - ``test_bist_done``, ``test_bist_fail``
      - low
