@@ -1,17 +1,14 @@
-include = ["signoff/bluffton.limits.toml", "signoff/activity_$activity.toml", "signoff/decks_$decks.toml"]
+include = ["signoff/bluffton.limits.toml", "signoff/activity_$activity.toml", "signoff/decks_$decks.toml",
+           "signoff/release_$release.toml"]
 name = "bluffton-$activity"
-design = "design.json"
 
 # Power variants: -D activity=shift or -D activity=bist
 # Deck variants: -D decks=extra runs the kit's extra DRC rules as well
+# Releases: -D release=1_1 judges release 1.1's layout against its own RTL
 [vars]
 activity = "func"
 decks = "release"
-
-[files]
-synth = "build/flow/results/ihp-sg13g2/bluffton/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/bluffton/base/6_final.odb"
-gds = "build/gds/bluffton_chip.gds"
+release = "1_2"
 
 # Modes
 [[mode]]
