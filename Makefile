@@ -307,8 +307,15 @@ eco-route:
 	cp constraints/*.tcl $(ECO_RESULTS)/
 	openroad -no_init -no_splash -exit -threads 1 -python scripts/eco_fill.py remove $(RESULTS)/6_final.odb \
 	  $(ECO_RESULTS)/6_0_fill.txt $(ECO_RESULTS)/6_0_start.odb
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rev12.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_START=$(ECO_RESULTS)/6_0_start.odb \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+	rm -f $(ECO_RESULTS)/6_0_eco.odb
+	grep -v '^#' flow/eco_rev12_release.txt > $(ECO_RESULTS)/6_0_eco_released.txt
+	for round in 1 2 3; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rev12.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round \
+	    ECO_START=$(ECO_RESULTS)/6_0_start.odb ECO_RELEASED=$(ECO_RESULTS)/6_0_eco_released.txt \
+	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) || exit 1; \
+	  test -f $(ECO_RESULTS)/6_0_eco.odb && break; \
+	done
+	test -f $(ECO_RESULTS)/6_0_eco.odb || { echo "eco-route: router errors left after three sessions"; exit 1; }
 	openroad -no_init -no_splash -exit -threads 1 -python scripts/eco_fill.py restore $(ECO_RESULTS)/6_0_eco.odb \
 	  $(ECO_RESULTS)/6_0_fill.txt $(ECO_RESULTS)/6_0_eco_nets.txt $(ECO_RESULTS)/6_1_fill.odb
 
@@ -317,3 +324,20 @@ eco-gds:
 	mkdir -p build/gds/$(ECO_VARIANT)
 	python3 scripts/gds_finish.py $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
 	python3 scripts/gds_density.py $(ECO_GDS) --report build/gds/$(ECO_VARIANT)/bluffton_chip.density.txt
+
+# Synthesis of release 1.1 at its commit, in a scratch worktree, against synthesis of rtl/ as it stands
+RELEASE_1_1 = d66fd47
+RELEASE_1_1_TREE = build/release_1_1
+
+release-1-1-synth-check: synth
+	rm -rf $(RELEASE_1_1_TREE)
+	git worktree prune
+	git worktree add --detach $(RELEASE_1_1_TREE)/source $(RELEASE_1_1)
+	mkdir -p $(RELEASE_1_1_TREE)/build
+	ln -sfn $(CURDIR)/$(RELEASE_1_1_TREE)/build $(RELEASE_1_1_TREE)/source/build
+	$(MAKE) -C $(RELEASE_1_1_TREE)/source synth
+	python3 scripts/netlist_same.py $(RELEASE_1_1_TREE)/build/flow/results/ihp-sg13g2/bluffton/base/1_2_yosys.v \
+	  $(RESULTS)/1_2_yosys.v
+	git worktree remove --force $(RELEASE_1_1_TREE)/source
+
+.PHONY: release-1-1-synth-check

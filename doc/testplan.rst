@@ -541,3 +541,47 @@ command, which runs this bench on the netlists with zero-delay cells.
        ``BIST_FAIL`` over SPI; the same run with bit 13 of column 5's
        ``A_DOUT`` stuck at 1 must report ``BIST_FAIL`` 0x20
      - the stuck bit, on every run
+
+Release 1.2 and scan
+--------------------
+
+Release 1.2 builds ``BUSY_SEEN`` from spare cells of release 1.1 in the metal
+and via layers alone (``flow/eco_rev12.tcl``). Its flop is a spare
+``sg13g2_dfrbp_1`` (``spare_33_395``), which has no scan input, and it is left
+off the chains, so the chains, their lengths and their order stay those of
+release 1.1. In test mode the flop's reset comes from ``rst_n`` like every
+other flop's, so it is zero after the tester's reset and nothing in scan sets
+it.
+
+Scan therefore reaches none of the faults below. The list comes from reasoning
+on the netlist, since the project runs no ATPG or fault simulation. The old next state of
+``read_data[5]`` passes the new ``a21oi`` (``B1``) and the inverter that drives
+the flop's ``D``, and those two pins stay observed at ``read_data[5]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Faults that scan no longer reaches
+   * - the ``BUSY_SEEN`` flop
+     - stuck-at on ``D``, ``Q``, ``Q_N``, ``RESET_B``, and a missing ``CLK``
+   * - ``busy_seen_next`` (``a21oi``), ``busy_low``, ``status_write``,
+       ``status_write_n``
+     - every stuck-at: they feed only the unscanned flop
+   * - the decode of 0x04 (``upper_low``, ``middle_low``, ``lower_low``,
+       ``upper_any``, ``lower_miss``, ``status_address``), ``valid``,
+       ``status_request`` and ``status_read``
+     - every stuck-at that only the read of bit 5 shows: the read path is
+       masked by the unscanned flop's zero at ``read_next_n/A2``
+   * - ``read_next_n``
+     - both stuck-at faults on ``A1`` and stuck-at-0 on ``A2``; stuck-at-1 on
+       ``A2`` shows at ``read_data[5]`` only while ``status_read`` is high,
+       which takes the request toggle's synchronizer, whose flops are plain,
+       so it is not counted as reached
+   * - the added loads on the address, request, toggle, busy, clock and reset
+       nets
+     - none: those nets keep their scanned drivers and loads
+
+The function of the new logic is tested by the bench on the patched RTL
+(``+test=busy_seen``) and proved against it on the patched layout by the
+sign-off command's equivalence check.

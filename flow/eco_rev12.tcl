@@ -298,6 +298,9 @@ foreach {gate master inputs outputs} $gates {
 foreach object $held {
   $object setDoNotTouch 1
 }
+set registers_file [open $::env(RESULTS_DIR)/6_0_eco_registers.txt w]
+puts $registers_file "u_core.u_csr.busy_seen [[dict get $spare_of busy_seen] getName]"
+close $registers_file
 puts "Spares used:"
 puts [join $report "\n"]
 
@@ -310,9 +313,6 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
-set changed_file [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
-puts $changed_file [join [lsort [dict keys $changed]] "\n"]
-close $changed_file
 puts "Nets whose pins changed: [dict size $changed]"
 
 # Every other net's wiring, to show that it stays as it was
@@ -336,94 +336,120 @@ foreach net [$block getNets] {
 # neither routes nor moves. The wiring goes back unchanged afterwards. Their global-route guides are dropped, since
 # the router reads a special net's guides as unconnected, and so are the preferred access points of their pins,
 # which the router does not compute for a special net and then fails to find when it writes the routes (DRT-0300).
-dict for {name net} $changed {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+proc route_changed { changed drc_report } {
+  set block [ord::get_db_block]
+  dict for {name net} $changed {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-set held_nets {}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $changed [$net getName]] || [$net getWire] == "NULL" } {
-    continue
-  }
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $path_shape] } {
-      set shape [$path_shape cget -shape]
-      if { [$shape isVia] } {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
+  set held_nets {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {SIGNAL CLOCK} || [dict exists $changed [$net getName]] || [$net getWire] == "NULL" } {
+      continue
+    }
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if { $via == "NULL" } {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $net setSpecial
+    lappend held_nets $net $wire $swire
+  }
+  puts "Held nets: [expr { [llength $held_nets] / 3 }]"
+
+  global_route -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+
+  foreach {net wire swire} $held_nets {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+  dict for {name net} $changed {
+    if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      eco_error "Net $name has no route."
+    }
+  }
+
+  # Held nets that the router finds too close to a changed net
+  set drc_file [open $drc_report]
+  set drc [read $drc_file]
+  close $drc_file
+  set crowded {}
+  set errors 0
+  foreach entry [regexp -all -inline {srcs:[^\n]*} $drc] {
+    set names [lmap source [regexp -all -inline {net:\S+} $entry] { string range $source 4 end }]
+    set on_changed [llength [lmap name $names { expr { [dict exists $changed $name] ? $name : [continue] } }]]
+    if { $on_changed } {
+      incr errors
+      foreach name $names {
+        if { ![dict exists $changed $name] } {
+          dict set crowded $name [$block findNet $name]
+        }
       }
     }
   }
-  $wire detach
-  $net clearGuides
-  foreach iterm [$net getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-  $net setSpecial
-  lappend held_nets $net $wire $swire
-}
-puts "Held nets: [expr { [llength $held_nets] / 3 }]"
-
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -verbose
-# The router ends with DRT-0300 on the held nets' pins, which it never accessed, once it has written the routes
-# back, so that error is let pass; each changed net is checked for a route below.
-if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-                -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 } message] } {
-  if { ![string match *DRT-0300* $message] } {
-    eco_error "detailed_route: $message"
-  }
-  puts "detailed_route ended with: $message"
-}
-dict for {name net} $changed {
-  if { [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    eco_error "Net $name has no route."
-  }
+  puts "Router errors on changed nets: $errors, with held nets [dict keys $crowded]"
+  return [list $errors $crowded]
 }
 
-foreach {net wire swire} $held_nets {
-  odb::dbSWire_destroy $swire
-  $net clearSpecial
-  $wire attach $net
-}
-
-# Errors that the router leaves on the changed nets
-set drc_file [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
-set drc [read $drc_file]
-close $drc_file
-set changed_errors 0
-set other_errors 0
-foreach entry [regexp -all -inline {srcs:[^\n]*} $drc] {
-  set on_changed 0
-  foreach source [regexp -all -inline {net:\S+} $entry] {
-    if { [dict exists $changed [string range $source 4 end]] } {
-      set on_changed 1
+# A held net that a changed net cannot pass is routed again with the changed nets in the next session, which reads
+# the list that this one writes. A second round in one session fails on the router's pin access of the first.
+set released {}
+set released_file [open $::env(ECO_RELEASED)]
+foreach name [split [string trim [read $released_file]] "\n"] {
+  if { $name != "" } {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getWire] == "NULL" } {
+      eco_error "Net $name of $::env(ECO_RELEASED) is not a routed net."
     }
-  }
-  if { $on_changed } {
-    incr changed_errors
-  } else {
-    incr other_errors
+    dict set released $name $net
   }
 }
-puts "Router errors on changed nets: $changed_errors; between held nets and the grid alone: $other_errors"
+close $released_file
+set routed [dict merge $changed $released]
+puts "Held nets routed again beside the changed ones: [dict size $released] [dict keys $released]"
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+lassign [route_changed $routed $::env(REPORTS_DIR)/6_0_eco_drc.rpt] errors crowded
+if { $errors > 0 } {
+  if { [dict size $crowded] == 0 } {
+    eco_error "The router leaves $errors errors between changed nets."
+  }
+  set released_file [open $::env(ECO_RELEASED) w]
+  puts $released_file [join [lsort [dict keys [dict merge $released $crowded]]] "\n"]
+  close $released_file
+  puts "The router leaves $errors errors beside held nets; the next session routes them again too."
+  exit
+}
+set changed_file [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+puts $changed_file [join [lsort [dict keys $routed]] "\n"]
+close $changed_file
 
 set moved {}
 dict for {name print} $wires_before {
-  if { [wire_print [$block findNet $name]] != $print } {
+  if { ![dict exists $released $name] && [wire_print [$block findNet $name]] != $print } {
     lappend moved $name
   }
 }
@@ -435,7 +461,7 @@ if { [llength $moved] > 0 } {
 puts "Antenna check at the kit's limits:"
 check_antennas
 
-report_checks -through [dict get $signals busy_seen_next] -path_delay max -format full_clock_expanded
-report_checks -through [dict get $signals read_next] -path_delay max -format full_clock_expanded
+report_checks -through [get_nets [[dict get $signals busy_seen_next] getName]] -path_delay max -format full_clock_expanded
+report_checks -through [get_nets [[dict get $signals read_next] getName]] -path_delay max -format full_clock_expanded
 
 write_db $::env(RESULTS_DIR)/6_0_eco.odb

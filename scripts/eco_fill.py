@@ -30,10 +30,12 @@ def wire_boxes(wire):
         while paths.getNextShape(shape):
             item = shape.shape
             if item.isVia():
-                for part in odb.dbShape.getViaBoxes(item):
+                via = item.getTechVia() or item.getVia()
+                x, y = shape.point.getX(), shape.point.getY()
+                for part in via.getBoxes():
                     layer = part.getTechLayer()
-                    if layer.getType() == "ROUTING":
-                        boxes.append((layer.getName(), part.xMin(), part.yMin(), part.xMax(), part.yMax()))
+                    if layer is not None and layer.getType() == "ROUTING":
+                        boxes.append((layer.getName(), x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax()))
             else:
                 layer = item.getTechLayer()
                 boxes.append((layer.getName(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))

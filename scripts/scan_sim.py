@@ -1166,10 +1166,15 @@ class Plan:
 
 # Expectations and comparison
 
-def name_findings(trace, reference):
-    """Every scan flop must be a flop of the synthesis netlist under the same name, and the reverse."""
+def name_findings(trace, reference, renamed=None):
+    """Every scan flop must be a flop of the synthesis netlist under the same name, and the reverse.
+
+    A metal-only ECO builds a new register from a spare flop of another name; renamed maps the synthesis name to
+    that flop, which must then be a plain flop off the chains, so the reference leaves it unknown."""
+    renamed = renamed or {}
     missing = [flop for flop in trace.scan_flops if flop not in reference.flops]
-    extra = [flop for flop in reference.flops if flop not in trace.scan_flops and flop not in trace.plain_flops]
+    extra = [flop for flop in reference.flops if flop not in trace.scan_flops and flop not in trace.plain_flops
+             and renamed.get(re.sub(r"\$_[A-Z0-9_]+_$", "", flop)) not in trace.plain_flops]
     if not missing and not extra:
         return []
     return [{"check": "names", "chain": None, "flops": missing + extra,
@@ -1484,7 +1489,19 @@ def main():
     parser.add_argument("--flush-bits", type=int, default=256)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--renamed", help="file of lines 'REGISTER NETLIST_FLOP' for registers built from spares, "
+                        "the register named as in the synthesis netlist without Yosys's suffix")
     args = parser.parse_args()
+    renamed = {}
+    if args.renamed:
+        for line in Path(args.renamed).read_text().splitlines():
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit(f"{args.renamed}: unreadable line '{line}'")
+            renamed[fields[0]] = fields[1]
+        if not renamed:
+            sys.exit(f"{args.renamed}: no registers")
+    args.renamed_map = renamed
 
     started = time.time()
     work = Path(args.work)
@@ -1525,7 +1542,7 @@ def run(args, work, log):
     trace = Trace(netlist)
     synthesis = Netlist(args.synthesis, library)
     reference = Reference(synthesis, kit)
-    findings = trace.findings + name_findings(trace, reference)
+    findings = trace.findings + name_findings(trace, reference, args.renamed_map)
     log(f"trace: {len(trace.scan_flops)} scan flops, {len(trace.plain_flops)} flops without scan "
         f"(all exempt: stagger divider, east dividers, synchronizers, spare cells), {len(trace.gated)} scan flops behind clock "
         f"gates; {len(trace.on_chain)} on the chains")
@@ -1567,7 +1584,7 @@ def run(args, work, log):
     capture_model = pool.submit(build_model, capture_netlist, faults / "capture", jobs, log)
     planted = trace_faults(trace, faults / "trace_faults.v", args.netlist)
     faulty_trace = Trace(Netlist(faults / "trace_faults.v", library))
-    trace_rows = judge_trace_faults(planted, faulty_trace.findings + name_findings(faulty_trace, reference))
+    trace_rows = judge_trace_faults(planted, faulty_trace.findings + name_findings(faulty_trace, reference, args.renamed_map))
 
     # Netlist under test
     commands = plan.commands()

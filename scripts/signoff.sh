@@ -54,7 +54,8 @@ signoff_variant bluffton-bist -D release=1_2 -D activity=bist --only power,ir -j
 # Own checks, on the release 1.2 netlist and database
 own_check floorplan make floorplan-check
 own_check layout make layout-check FLOW_VARIANT=rev12 CHECK_SPEF=$results/6_final.spef
-own_check scan_shift python3 scripts/scan_sim.py --threads 4 $results/6_final.v $results/1_2_yosys.v
+own_check scan_shift python3 scripts/scan_sim.py --threads 4 --renamed $results/6_0_eco_registers.txt $results/6_final.v \
+  $results/1_2_yosys.v
 own_check netlist_reset scripts/netlist_sim.sh reset $results/6_final.v
 own_check netlist_bist scripts/netlist_sim.sh bist $results/6_final.v
 

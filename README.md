@@ -20,6 +20,27 @@ lie in the rows and draw nothing above Metal1.
 
 ## Status
 
+Release 1.2 is in progress: its layout exists and is signed off in development runs, but its release record does
+not exist yet. It adds `STATUS[5]` (`BUSY_SEEN`, `doc/interface.rst`) as a change in the metal and via layers
+alone on the spare cells of release 1.1. The RTL and bench change is the patch `eco/busy_seen.patch`, which `make
+eco-source` applies to a copy in `build/eco/source`, so `rtl/` still builds release 1.1's base layers. Synthesis
+of `rtl/` writes the netlist of commit `d66fd47` again, apart from Yosys's source-location attributes
+(`scripts/netlist_same.py`, against synthesis in a scratch worktree of that commit). The ECO
+(`flow/eco_rev12.tcl`, flow variant `rev12`) finds 16 spares by query, wires them in and routes the 40 nets whose
+pins change while every other net is held as special wiring. Three held nets had to be routed again as well, two
+named in `flow/eco_rev12_release.txt` after the sign-off's DRC found them closer than the 0.21 um Metal2 space
+(M2.b) to changed nets.
+
+On a copy of run `base_layers_4`'s database (run `eco_dev_2`, `runs/eco_rev12.rst`), `signoff` passed 30 checks
+in each of the func and shift variants, with equivalence against the patched RTL and the frozen check
+(cells_added, cells_removed and cells_moved 0), and failed only the record check, since `runs/signoff.csv` still
+holds release 1.1's run. Setup is +0.538 ns and hold at the fast corner +0.070 ns in every mode, as at 1.1. The
+bist variant's power and IR passed, and the scan, reset and BIST simulations and the layout check passed on the
+1.2 netlist. The GDS comparison with 1.1's shows changes on Metal1 to Metal5 and Via1 to Via4 only. Still to run:
+`make signoff SIGNOFF_ARGS=--record` in a clean clone, `signoff run --release` on both variants, and `make views
+FLOW_VARIANT=rev12`. The sign-off configuration takes `-D release=1_2` (the default, with its `[frozen]` table in
+`signoff/release_1_2.toml`) or `-D release=1_1`.
+
 Release 1.1 is commit `d66fd47` (`runs/release_1_1.rst`). It adds decap and spare cells to the
 base layers of release 1.0, whose RTL it keeps. `make signoff SIGNOFF_ARGS=--record` from a clean
 clone of that commit gave SIGNOFF PASS for `bluffton-func` and `bluffton-shift`, the bist
@@ -27,7 +48,9 @@ variant's power and IR passed, and all five own checks passed (`runs/signoff.csv
 --release` then passed on both variants, and `make views` passed its check. The layout carries
 51,554 decap cells (1,692 pF, `doc/decap_cells.rst`) and 564 spare cells in 47 clusters
 (`doc/spare_cells.rst`). Hold at the fast corner is +0.070 ns in every mode, above the release's
-target of +0.041 ns. Later commits change no file that the layout or the sign-off reads. An earlier
+target of +0.041 ns. Later commits leave `rtl/` and the flow of the base layers as they were, so `make final gds`
+still builds release 1.1's layout and `signoff run signoff/bluffton.toml -D release=1_1` judges it, while `make
+signoff` now signs off release 1.2. An earlier
 layout of release 1.1, commit `9000632` (run `base_layers_3`), passed the same sign-off but left
 one net at 200.24 against 200 in the kit's antenna deck without diode credit; commit `d66fd47`
 gives the ECO's antenna repair a margin, and its layout replaces that one.
@@ -40,7 +63,7 @@ RTL freeze: the RTL has been frozen since commit `e890b61` (port registers for t
 changes followed, each named by a report or a test: the trailer carries the event's refused-hit count
 (the mutant report), the builder sums it from registers (setup at global route), and a column holds
 a trigger's stale bit through its service (the stale sweep of `test=expiry`, DR-22). Release 1.1
-changes no RTL.
+changes no RTL. Release 1.2 changes it only through the patch in `eco/`, on a copy.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -99,7 +122,10 @@ Yosys with its slang frontend, OpenROAD and OpenROAD-flow-scripts in
 | `make cts`, `make groute`, `make route` | scan stitching and the clock tree with hold repair at the fast corner in each mode, global routing, detailed routing |
 | `make final` | fill, extraction and the final views, the timing ECO on the routed database, and the final stage again |
 | `make gds` | seal ring and Activ, GatPoly and metal fill, with a density report, into `build/gds/bluffton_chip.gds` |
-| `make signoff` | everything above, then `signoff` in the func and shift variants, power and IR with the bist activity, and the own checks; `build/signoff_logs/summary.txt` lists the verdicts, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make eco-source`, `make eco-synth` | release 1.2's RTL, bench and design description, the patches in `eco/` on a copy in `build/eco/source`, and its synthesis in the flow variant `rev12` |
+| `make eco` | release 1.2: release 1.1's final database as `make final gds` builds it, then the metal-only ECO (`eco-route`) and its final report and GDS (`eco-gds`, `build/gds/rev12/bluffton_chip.gds`) |
+| `make release-1-1-synth-check` | synthesis of release 1.1's commit in a scratch worktree against synthesis of `rtl/` here |
+| `make signoff` | `make eco`, then `signoff` on release 1.2 in the func and shift variants, power and IR with the bist activity, and the own checks on the 1.2 netlist; `build/signoff_logs/summary.txt` lists the verdicts, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make views` | hand-off views in `build/views`: GDS, netlist, SPEF at maximum, typical and minimum RC, the SDC of every mode, LEF, and Liberty of the slow, typical and fast corners, each timed on its own corner's SPEF; the views check compares their pins with the netlist (`views-check-faults` plants a renamed and a missing pin) |
 | `make pad-map` | `doc/pad_map.rst` from the routed database |
 | `make spare-table`, `make decap-doc` | `doc/spare_cells.rst` and `doc/decap_cells.rst` from the routed database, the latter with the decap capacitance from the kit's transistor models (`scripts/decap_cap.sp`) |
@@ -127,5 +153,7 @@ own scripts cover what it does not measure, and each was seen to fail on a bad i
 | `scripts/gds_density.py` | the density of every layer, globally and in 800 um windows, of the hand-off GDS |
 | `scripts/check_views.py` | pins and directions of the LEF and every Liberty view against the netlist's top ports and the 72 pads |
 | `scripts/gds_same.py` | geometry comparison of two GDS files with KLayout's LayoutDiff |
+| `scripts/gds_layer_diff.py` | the layers on which two GDS files differ, by XOR of each layer, for the masks that an ECO touches |
+| `scripts/netlist_same.py` | two synthesized netlists compared without their source-location attributes |
 | `scripts/antenna_strict.sh` | the kit's antenna deck without diode credit, with markers counted by rule (`scripts/lyrdb_count.py`) |
 | `scripts/ir_report.py`, `scripts/port_slack.py` | the power and IR page and the port slack page, which refuse a missing or inconsistent sign-off figure |
