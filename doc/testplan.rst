@@ -41,7 +41,10 @@ The west link is driven at full rate (one word every four ``west_clk``
 cycles), ``west_clk`` runs at 10 ns with an odd phase to the core clock, and
 SPI runs at 10 MHz with ``spi_miso`` checked to change only on rising edges.
 Every run ends with ``BENCH PASS`` only if neither the bench nor the model
-counted an error.
+counted an error. The sign-off command takes twelve runs at most, so a run can
+name several tests joined by ``+``, which then run one after another, each
+from the chip reset at its own start. ``busy_seen`` runs after ``spi`` in the
+run ``spi+busy_seen``.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +102,30 @@ counted an error.
        ``CONTROL``, ``STATUS`` reset bits, ``SPARE``, unlisted addresses,
        ``spi_miso`` low outside read data
      - DR-3, DR-6
+   * - ``busy_seen``
+     - ``east_busy`` high for exactly two core periods at ten phases of
+       ``core_clk`` (on an edge to 0.001 ns before one); 20 levels of 0.5 to
+       5.3 ns between two edges; a long level with reads and a ``STATUS``
+       write during it, reads after it and writes to the seven addresses one
+       bit away from 0x04; reads swept over a rise of busy at six core edges
+       and two SPI phases; ``STATUS`` writes swept over the last cycle in which
+       busy sets the bit (five cycles, three SPI phases), and over a busy that
+       stays high; the chip reset, ``EVENT_RESET`` and ``test_bist_en`` each
+       alone in traffic with busy toggling, busy inside the reset or across
+       its release, a read or a ``STATUS`` write as the first access; writes of
+       0x0000, 0xFFFF and 0x0020 with BIST done and fail, ``LINK_RESET`` and
+       registers off their defaults
+     - ``STATUS`` read exactly: 0x0020 after every two-period level and 0x0000
+       after the short levels; the bit held through reads and after busy
+       falls, set again after a write while busy is high, kept by the
+       neighbouring writes; reads see a rise up to one edge and miss it
+       after, at the same edge for both phases, and the next read sees it;
+       a write in the cycle of the last set leaves 0, one cycle earlier leaves
+       1; 0 in the event-path reset and in BIST with busy high (0x0018,
+       0x001C, then 0x0019 or 0x001B), 0 after a reset with busy inside it,
+       1 when busy spans the release and 0 after a first write; every
+       register unchanged by the data writes
+     - ``BUSY_SEEN`` (release 1.2)
    * - ``fifo_full``
      - ``east_busy`` held from reset while events with every region of columns
        0 and 1 full fill their FIFOs and 8 hits an event take column 4's FIFO
@@ -204,8 +231,75 @@ late as H + 48, behind A2's service. The chosen cases stand at least four
 cycles off those edges. The model's range checks run on these events as on
 every other.
 
-The twelve runs take 3.1 to 3.6 s together on the RTL (Verilator, as the sign-off
-command runs them), against the 40 s that the bench is given.
+The twelve runs took 6.0 s together on the RTL in the last sign-off run
+(Verilator, on a loaded machine), against the 40 s that the bench is given.
+``spi+busy_seen`` took 2.2 s of it, where ``spi`` alone had taken 0.5 s.
+
+BUSY_SEEN
+---------
+
+The model predicts ``STATUS[5]`` for every ``STATUS`` read of every run, and the
+bench compares the bit wherever the prediction is certain. Each ``east_busy``
+level may set the bit from two core periods after it rises until two periods
+after it falls, and a level of at least two periods surely sets it at every
+edge from two periods after its rise to two periods after its fall, with
+1 ns left for the setup and hold window at each end. A level that rises and
+falls between two edges, 1 ns or more clear of both, sets nothing. A
+``STATUS`` write clears the bit once within 1 to 8 core cycles after its 24th
+SPI edge. The chip reset, ``EVENT_RESET`` and ``test_bist_en`` hold it at zero
+between their latest start and earliest end, and may still clear it until five
+cycles after their latest release, which leaves time for the busy
+synchronizer to fill again. A read is taken within 7 core cycles of its 8th
+SPI edge. A bit that can go either way within these windows is left out. In
+``busy_seen`` 29 of its 98 ``STATUS`` reads are left out, nearly all of them in
+the sweeps and in the reads during busy toggling, where the exact values are
+checked by the test itself.
+
+A write and a set in one cycle must leave the bit at zero, but the pads give
+neither the read's nor the write's exact cycle. ``busy_seen`` measures the read's
+first. A rise of ``east_busy`` first sampled at core edge *n* after the 8th SPI
+edge sets the bit at edge *n* + 2, and on the RTL the read sees the set up to
+edge 2 and misses it from edge 3, so the core takes the read in the cycle that
+starts at the second edge. A write crosses on the same request toggle, is
+taken in the same cycle after its 24th SPI edge and acts at its end, the third
+edge. The write sweep places the last set relative to that edge. A design
+that lets the set win passes everything else, and only the case in which both
+meet tells it apart.
+
+Two weaknesses stay. The read's take cycle and the synchronizer's depth are
+measured together, so a one-flop synchronizer on ``east_busy`` would pass,
+although the same-cycle check holds either way. The margins of the prediction
+(1 ns at each edge, 1 to 8 cycles for a write, 7 for a read, 5 after a reset)
+are the bench's choice, since the specification gives ranges only.
+
+Each check of ``busy_seen`` was run once on a scratch copy of the RTL with a
+fault planted in ``csr``, and failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Planted fault
+     - Failure
+   * - the set wins over a write in the same cycle
+     - ``STATUS after a write of 0020 1.0 ns after a core edge, last busy set 0
+       cycles after the write reads 0020, expected 0000``, and the same at the
+       other two SPI phases
+   * - any write clears the bit
+     - ``STATUS after a write to 05 reads 0000, expected 0020``, and for each
+       neighbouring address
+   * - the address compare ignores bit 6
+     - ``STATUS after a write to 44 reads 0000, expected 0020``
+   * - the clear needs data bit 5
+     - ``STATUS after a write of 0000 reads 0020, expected 0000``, for every
+       write of 0x0000
+   * - the bit reset by the chip reset only
+     - ``STATUS in the event-path reset with east_busy high reads 0038, expected
+       0018``, ``STATUS in BIST with east_busy high reads 003c, expected 001c``
+   * - the read returns the bit with this cycle's set
+     - the read sweep sees the set up to edge 3, and the write sweep then fails
+       at shift 0 as for the first fault, ``STATUS in the event-path reset with
+       east_busy high reads 0038``
 
 SRAM model against the kit's model
 ----------------------------------
@@ -442,9 +536,10 @@ Mutants
 -------
 
 The sign-off mutant check (30 mutants over all modules and 20 more in control
-logic) passes on this bench. In the last draw 29 of the 30 and 19 of the 20
-were caught (run with release 1.1's bench in a scratch folder; 18 of the 20 at
-1.0). Five survivors of the draws before are now caught:
+logic) passes on this bench. In the last draw, with release 1.2's bench and
+RTL, 29 of the 30 and 19 of the 20 were caught (also 29 and 19 with release
+1.1's bench, 18 of the 20 at 1.0), and the two survivors are those in the
+second table below. Five survivors of the draws before are now caught:
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +586,34 @@ The survivors and the reason no run catches them:
        equivalence proof does not finish within the check's minute, so it
        stays a survivor. ``expiry`` passes with it (run once on a copy) and
        fails when the free run starts after 32 quiet cycles.
+
+No mutant of that draw fell in the ``BUSY_SEEN`` logic of ``csr``. We applied
+the check's own kinds of change there by hand, each in a scratch copy of the
+RTL, and ``busy_seen`` failed on every one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - First failure
+   * - reset of ``busy_seen`` lost
+     - ``STATUS first after the chip reset reads 0020, expected 0000``
+   * - reset value 1
+     - ``STATUS after power-up reads 0020, expected 0000``
+   * - ``write_valid`` stuck at 1 in the clear
+     - ``STATUS after busy for two periods from 0.000 ns after a core_clk edge
+       reads 0000, expected 0020``
+   * - ``write_valid`` stuck at 0 in the clear, the address compare
+       inverted, address bit 3 or bit 0 stuck at 1, clear value 1
+     - ``STATUS after a write of 0000 reads 0020, expected 0000``
+   * - ``east_busy_sync`` inverted
+     - ``STATUS after power-up reads 0020, expected 0000``
+   * - ``east_busy_sync`` stuck at 0, set value 0, read bit 5 stuck at 0
+     - ``STATUS after busy for two periods from 0.000 ns after a core_clk edge
+       reads 0000, expected 0020``
+   * - read bit 5 inverted
+     - ``STATUS after power-up reads 0020, expected 0000``
 
 The trailer's refused-hit field can only be predicted as a range where the
 specification leaves a hit's presence open (see above). ``fifo_full`` and
@@ -585,3 +708,24 @@ the flop's ``D``, and those two pins stay observed at ``read_data[5]``.
 The function of the new logic is tested by the bench on the patched RTL
 (``+test=busy_seen``) and proved against it on the patched layout by the
 sign-off command's equivalence check.
+
+The scripts of release 1.2 were each run once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - What it checks
+     - Bad input that it was seen to reject
+   * - ``scripts/netlist_same.py``
+     - two synthesized netlists are the same apart from Yosys's
+       source-location attributes
+     - the release 1.2 netlist against release 1.1's (exit 1, 295,759
+       differing lines)
+   * - ``scripts/eco_fill.py``
+     - every rerouted net exists and is routed before fill is put back
+     - a net list with a net that the database lacks (exit 1)
+   * - ``scripts/scan_sim.py --renamed``
+     - a register built from a spare flop is that flop, off the chains
+     - the 1.2 netlist without the map (``FINDING names``, ``SCAN SIM
+       FAIL``)

@@ -252,7 +252,9 @@ bench and mutants on the patched RTL, and every timing check passed.
    SIGNOFF FAIL bluffton-shift (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
    fail excepted_endpoints: 28412, recorded as 28404 (within 0.02)
 
-The bist variant's power and IR passed (``--only power,ir``). The frozen check's figures are cells_added 0, cells_removed 0, cells_resized 0 and cells_moved 0, with
+The bench in these runs was release 1.1's bench on the patched RTL, since ``+test=busy_seen`` joined the patch
+afterwards, so the bench and gate-level runs of the release run are the first with it. The bist variant's power
+and IR passed (``--only power,ir``). The frozen check's figures are cells_added 0, cells_removed 0, cells_resized 0 and cells_moved 0, with
 nets_rerouted 44. The ECO counts 43 nets that it routed again; the one more in the sign-off's count was not
 traced.
 
