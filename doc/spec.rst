@@ -352,10 +352,11 @@ the chip reset clears. A finished write or a read address is passed to the core
 by a toggle with held data, synchronized on ``core_clk``. The core answers a
 read within 6 core cycles (51 ns), and the SPI side takes the held read data at
 the ninth rising edge, 100 ns after the address is complete. A write takes
-effect about 4 core cycles after its 24th rising edge. Reads and writes pass the same toggle
-synchronizer, so a write acts in the core cycle in which a read sent at the same point would be taken. A transfer cut short by
-``spi_cs_n`` is discarded. ``spi_cs_n`` must stay high for at least one SPI
-period between transfers. ``spi_sclk`` runs at 10 MHz at most.
+effect about 4 core cycles after its 24th rising edge. Reads and writes pass the
+same toggle synchronizer, so a write acts in the core cycle in which a read sent
+at the same point would be taken. A transfer cut short by ``spi_cs_n`` is
+discarded. ``spi_cs_n`` must stay high for at least one SPI period between
+transfers. ``spi_sclk`` runs at 10 MHz at most.
 
 Registers
 ---------

@@ -295,7 +295,8 @@ traced.
      - 41,380
      - 41,727
 
-The eight new endpoints are the flop's and the new pins of the read path. The synthesized count is that of the
+The eight new endpoints are the flop's and the new pins of the read path. No timing fix was needed, so no spare
+buffer is in use; the estimate at the end of the ECO session put the new paths at +5.4 to +6.8 ns of setup. The synthesized count is that of the
 1.2 netlist that equivalence compares against; the layout's cells are those of release 1.1.
 
 Own checks on the 1.2 netlist of ``eco_dev_2``: ``scripts/scan_sim.py`` with ``--renamed`` passed (chains of 825
@@ -303,11 +304,29 @@ to 827 flops, as at 1.1), ``scripts/netlist_sim.sh reset`` and ``bist`` passed, 
 FLOW_VARIANT=rev12`` passed. Without ``--renamed`` the scan simulation fails, because the synthesized netlist's
 ``u_core.u_csr.busy_seen`` is the spare ``spare_33_395`` in the layout (``FINDING names``).
 
+Rebuilt base layers
+-------------------
+
+A clean clone of commit ``57d6200`` ran ``make final gds`` with an empty build folder at eight threads, about
+three hours of flow (it was stopped for 70 minutes while the sign-off runs above used the machine). No input of
+the base flow changed between that commit and this one: ``git diff`` touches only ``flow/eco_rev12.tcl``,
+``flow/eco_rev12_release.txt`` and the release 1.2 targets of the ``Makefile``. Its results equal run
+``base_layers_4``'s:
+
+.. code-block:: text
+
+   cmp base_layers_4/6_final.v  rebuilt/6_final.v     identical
+   cmp base_layers_4/6_final.def rebuilt/6_final.def  identical
+   scripts/gds_same.py base_layers_4/bluffton_chip.gds rebuilt/bluffton_chip.gds
+   same geometry
+
+So the rebuilt base database gives the figures of ``base_layers_4`` (setup +0.538 ns, hold +0.070 ns at the fast
+corner in every mode, 44,840 placed cells, 51,554 decap cells, 564 spare cells in 47 clusters), and the copy that
+the ECO runs above started from is that database.
+
 Not run
 -------
 
 - The release record: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone, then ``signoff run --release`` on
   both variants and ``make views FLOW_VARIANT=rev12`` with its check.
 - The extra DRC rules and the antenna deck without diode credit on the 1.2 GDS.
-- The rebuilt base database's own sign-off figures; the clean clone's base flow had not finished when these runs
-  ended.

@@ -25,7 +25,8 @@ not exist yet. It adds `STATUS[5]` (`BUSY_SEEN`, `doc/interface.rst`) as a chang
 alone on the spare cells of release 1.1. The RTL and bench change is the patch `eco/busy_seen.patch`, which `make
 eco-source` applies to a copy in `build/eco/source`, so `rtl/` still builds release 1.1's base layers. Synthesis
 of `rtl/` writes the netlist of commit `d66fd47` again, apart from Yosys's source-location attributes
-(`scripts/netlist_same.py`, against synthesis in a scratch worktree of that commit). The ECO
+(`scripts/netlist_same.py`, against synthesis in a scratch worktree of that commit), and a clean clone's
+`make final gds` wrote `6_final.def` and `6_final.v` byte for byte equal to run `base_layers_4`'s. The ECO
 (`flow/eco_rev12.tcl`, flow variant `rev12`) finds 16 spares by query, wires them in and routes the 40 nets whose
 pins change while every other net is held as special wiring. Three held nets had to be routed again as well, two
 named in `flow/eco_rev12_release.txt` after the sign-off's DRC found them closer than the 0.21 um Metal2 space
