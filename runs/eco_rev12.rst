@@ -328,5 +328,7 @@ Not run
 -------
 
 - The release record: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone, then ``signoff run --release`` on
-  both variants and ``make views FLOW_VARIANT=rev12`` with its check.
+  both variants and ``make views FLOW_VARIANT=rev12`` with its check. ``make view-files FLOW_VARIANT=rev12`` did
+  run on ``eco_dev_2``'s database, and its check passed (``Views check passed: 4 views against 52 pins of 72
+  pads``).
 - The extra DRC rules and the antenna deck without diode credit on the 1.2 GDS.
