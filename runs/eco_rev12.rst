@@ -253,10 +253,14 @@ bench and mutants on the patched RTL, and every timing check passed.
    fail excepted_endpoints: 28412, recorded as 28404 (within 0.02)
 
 The bench in these runs was release 1.1's bench on the patched RTL, since ``+test=busy_seen`` joined the patch
-afterwards, so the bench and gate-level runs of the release run are the first with it. The bist variant's power
+afterwards. A later ``signoff run signoff/bluffton.toml --only gatesim -j 3`` with the patched bench on the same
+database passed 24 of 24 items, ``test=spi+busy_seen`` among them, on the synthesized and the final 1.2 netlist
+(three seeds and all-ones start each). The bist variant's power
 and IR passed (``--only power,ir``). The frozen check's figures are cells_added 0, cells_removed 0, cells_resized 0 and cells_moved 0, with
-nets_rerouted 44. The ECO counts 43 nets that it routed again; the one more in the sign-off's count was not
-traced.
+nets_rerouted 44. The ECO counts 43 nets that it routed again. ``scripts/def_net_diff.py`` on the frozen check's
+own ``start.def`` and ``final.def`` (in the check's folder of the func run) also finds 43 nets that differ: 17 new,
+23 with changed pins and 3 whose routing alone changed, the three held nets above; no special net differs. How the
+sign-off counts one more was not read.
 
 .. list-table::
    :header-rows: 1
