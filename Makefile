@@ -90,10 +90,12 @@ $(RESULTS)/5_4_eco.done: $(RESULTS)/5_3_fillcell.odb
 VIEWS = build/views
 VIEW_CORNERS = slow typ fast
 
-# FLOW_VARIANT=rev12 gives the views of release 1.2.
+# FLOW_VARIANT=rev12 gives the views of release 1.2. Its layout is built by make eco in the base variant, since the
+# ECO starts from the base variant's final database; the views are then written from the rev12 results.
 VIEW_GDS = $(if $(filter base,$(FLOW_VARIANT)),build/gds/bluffton_chip.gds,build/gds/$(FLOW_VARIANT)/bluffton_chip.gds)
 
-views: $(if $(filter base,$(FLOW_VARIANT)),final gds,eco)
+views: $(if $(filter base,$(FLOW_VARIANT)),final gds,)
+	$(if $(filter base,$(FLOW_VARIANT)),,$(MAKE) eco FLOW_VARIANT=base)
 	$(MAKE) view-files
 
 # The views of the results as they stand, with no flow stage run again

@@ -729,3 +729,11 @@ The scripts of release 1.2 were each run once on a bad input:
      - a register built from a spare flop is that flop, off the chains
      - the 1.2 netlist without the map (``FINDING names``, ``SCAN SIM
        FAIL``)
+   * - ``scripts/def_net_diff.py``
+     - every net of both DEF files is read whole before the nets that differ
+       are listed
+     - a DEF cut short inside its components (``no NETS section``, exit 1),
+       and one whose NETS header counts one net more than it holds (exit 1)
+   * - ``scripts/eco_picture.py``
+     - the two GDS files differ on Metal1 to Metal5 or Via1 to Via4
+     - release 1.1's GDS against itself (exit 1)
