@@ -587,9 +587,9 @@ The survivors and the reason no run catches them:
        stays a survivor. ``expiry`` passes with it (run once on a copy) and
        fails when the free run starts after 32 quiet cycles.
 
-No mutant of that draw fell in the ``BUSY_SEEN`` logic of ``csr``. We applied
-the check's own kinds of change there by hand, each in a scratch copy of the
-RTL, and ``busy_seen`` failed on every one.
+No mutant of that draw fell in the ``BUSY_SEEN`` logic of ``csr``. The
+check's own kinds of change were applied there one at a time, each in a
+scratch copy of the RTL, and ``busy_seen`` failed on every one.
 
 .. list-table::
    :header-rows: 1
