@@ -331,8 +331,8 @@ the ECO runs above started from is that database.
 Not run
 -------
 
-- The release record: ``make signoff SIGNOFF_ARGS=--record`` in a clean clone, then ``signoff run --release`` on
-  both variants and ``make views FLOW_VARIANT=rev12`` with its check. ``make view-files FLOW_VARIANT=rev12`` did
-  run on ``eco_dev_2``'s database, and its check passed (``Views check passed: 4 views against 52 pins of 72
-  pads``).
-- The extra DRC rules and the antenna deck without diode credit on the 1.2 GDS.
+- The release record is not part of these runs. It ran later, with the release runs and the views, as run
+  ``eco_rev12_rec`` (``runs/release_1_2.rst``). ``make view-files FLOW_VARIANT=rev12`` did run on ``eco_dev_2``'s
+  database, and its check passed (``Views check passed: 4 views against 52 pins of 72 pads``).
+- The extra DRC rules and the antenna deck without diode credit on the development GDS (the antenna deck ran on
+  the release GDS, ``runs/release_1_2.rst``).

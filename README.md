@@ -16,31 +16,32 @@ The picture shows the hand-off GDS of release 1.1 (run `base_layers_4`) on Metal
 (TopMetal1 and TopMetal2, which carry the power grid over the whole core, are left out): SRAM pairs
 in two stacks at the west and east core edges with their interface cells along the pair channels,
 the standard-cell strip between them, the 72-pad ring and the seal ring. The decap and spare cells
-lie in the rows and draw nothing above Metal1.
+lie in the rows and draw nothing above Metal1. Release 1.2 changes Metal1 to Metal5 and Via1 to Via4 between
+the CSR and the east link's busy synchronizer alone; `runs/release_1_2.png` shows the shapes that differ.
 
 ## Status
 
-Release 1.2 is in progress: its layout exists and is signed off in development runs, but its release record does
-not exist yet. It adds `STATUS[5]` (`BUSY_SEEN`, `doc/interface.rst`) as a change in the metal and via layers
-alone on the spare cells of release 1.1. The RTL and bench change is the patch `eco/busy_seen.patch`, which `make
-eco-source` applies to a copy in `build/eco/source`, so `rtl/` still builds release 1.1's base layers. Synthesis
-of `rtl/` writes the netlist of commit `d66fd47` again, apart from Yosys's source-location attributes
-(`scripts/netlist_same.py`, against synthesis in a scratch worktree of that commit), and a clean clone's
-`make final gds` wrote `6_final.def` and `6_final.v` byte for byte equal to run `base_layers_4`'s. The ECO
-(`flow/eco_rev12.tcl`, flow variant `rev12`) finds 16 spares by query, wires them in and routes the 40 nets whose
-pins change while every other net is held as special wiring. Three held nets had to be routed again as well, two
-named in `flow/eco_rev12_release.txt` after the sign-off's DRC found them closer than the 0.21 um Metal2 space
-(M2.b) to changed nets.
+Release 1.2 is commit `c839e37` (run `eco_rev12_rec`, `runs/release_1_2.rst`). It adds `STATUS[5]`
+(`BUSY_SEEN`, `doc/interface.rst`) as a change in the metal and via layers alone, on 16 spare cells of release
+1.1. The RTL, model and bench change is the patch `eco/busy_seen.patch`, which `make eco-source` applies to a copy
+in `build/eco/source`, so `rtl/` still builds release 1.1's base layers. `make signoff SIGNOFF_ARGS=--record` in a
+clean clone of that commit with an empty build folder rebuilt release 1.1's base layers (`6_final.def` and
+`6_final.v` byte for byte those of run `base_layers_4`, the GDS of the same geometry), ran the ECO (`flow/eco_rev12.tcl`,
+flow variant `rev12`) and gave SIGNOFF PASS for `bluffton-func` and `bluffton-shift`, with equivalence against
+the patched RTL and the frozen check against the rebuilt 1.1 database (cells_added, cells_removed, cells_resized
+and cells_moved 0). The bist variant's power and IR and all five own checks passed on the 1.2 netlist,
+`signoff run --release` then passed on the func variant against `runs/signoff.csv`, and `make views
+FLOW_VARIANT=rev12` passed its check. `--release` on the shift variant had passed ten checks and failed none when
+the session stopped it, so it is still to run; until it passes, release 1.2 is not complete. Setup is +0.538 ns and hold at the fast corner +0.070 ns in every mode, as at 1.1,
+and the func drop is 0.651 %. The GDS comparison with 1.1's changes Metal1 to Metal5 and Via1 to Via4 only; the
+power grid (TopVia1 to TopMetal2) and every base layer are the same.
 
-On a copy of run `base_layers_4`'s database (run `eco_dev_2`, `runs/eco_rev12.rst`), `signoff` passed 30 checks
-in each of the func and shift variants, with equivalence against the patched RTL and the frozen check
-(cells_added, cells_removed and cells_moved 0), and failed only the record check, since `runs/signoff.csv` still
-holds release 1.1's run. Setup is +0.538 ns and hold at the fast corner +0.070 ns in every mode, as at 1.1. The
-bist variant's power and IR passed, and the scan, reset and BIST simulations and the layout check passed on the
-1.2 netlist. The GDS comparison with 1.1's shows changes on Metal1 to Metal5 and Via1 to Via4 only. Still to run:
-`make signoff SIGNOFF_ARGS=--record` in a clean clone, `signoff run --release` on both variants, and `make views
-FLOW_VARIANT=rev12`. The sign-off configuration takes `-D release=1_2` (the default, with its `[frozen]` table in
-`signoff/release_1_2.toml`) or `-D release=1_1`.
+One line of the change is missed, and stands in `signoff/pending`: besides the 40 nets whose pins change, the ECO
+routes three held nets again (two that the sign-off's DRC found 0.21 um M2.b too close to changed nets in a
+development run, and one that a changed net could not pass), since the router does not see spacing to wiring held
+as special nets exactly. Three ways of holding the nets were tried (`runs/eco_rev12.rst`). The sign-off
+configuration takes `-D release=1_2` (the default, with its `[frozen]` table in `signoff/release_1_2.toml`) or
+`-D release=1_1`.
 
 Release 1.1 is commit `d66fd47` (`runs/release_1_1.rst`). It adds decap and spare cells to the
 base layers of release 1.0, whose RTL it keeps. `make signoff SIGNOFF_ARGS=--record` from a clean
@@ -68,28 +69,29 @@ changes no RTL. Release 1.2 changes it only through the patch in `eco/`, on a co
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at the slow corner | setup slack +0.538 ns, worst over every mode and corner, extracted | `base_layers_4` |
-| Hold at the fast corner | met; +0.041 ns for release 1.1 | +0.070 ns in func, shift, capture and bist (`west_data[7]` +0.098 ns) | `base_layers_4` |
+| Core clock | 118 MHz (8.474 ns) at the slow corner | setup slack +0.538 ns, worst over every mode and corner, extracted, at 1.1 and 1.2 | `base_layers_4`, `eco_rev12_rec` |
+| Hold at the fast corner | met; +0.041 ns for release 1.1 | +0.070 ns in func, shift, capture and bist (`west_data[7]` +0.098 ns), at 1.1 and 1.2 | `base_layers_4`, `eco_rev12_rec` |
 | West link throughput | 211 words per 1,000 core cycles | 211.85 | bench `test=workload` |
 | Hits lost at rated occupancy | 0 | 0 | bench `test=workload` |
 | Trigger latency, empty queues | at most 14 core cycles | 10 | bench `test=latency` |
-| Standard cells | about 31,000 | 33,277 logic cells at synthesis, 41,380 with buffers and ties, 44,840 placed | `base_layers_4` |
+| Standard cells | about 31,000 | 33,277 logic cells at synthesis, 41,380 with buffers and ties, 44,840 placed; release 1.2 keeps those cells (41,727 in its synthesized netlist) | `base_layers_4`, `eco_rev12_rec` |
 | Starting utilization | 53% | 52.5% | `place_lb4` |
 | Die | at most 5,062,500 um2 | 2,250 um square, 5,062,500 um2 | `closure` |
 | Signal layers | Metal1 to Metal5 | no wire on TopMetal1 or TopMetal2; the 48 signal ports sit on their bond pads | `closure` |
 | Slew and capacitance | Liberty and SDC limits | met at every pin but the output pads, whose 10 pF board load is listed | `closure` |
 | Scan groups | no group over 30%, chains within 5% | 25.0% in every group, chains of 825 to 827 flops; shift simulation passes on all eight chains | `base_layers_4` |
 | Quadrant trees | balanced | means 0.088 ns apart (limit 0.15 ns) | `base_layers_4` |
-| Static IR drop | 2% per rail at 1.25 times each mode's power | 0.651% in func, 0.318% in shift, 0.715% in bist, at the workload's power (limit 1.6%) | `base_layers_4` |
-| Power | | 54.0 mW in func, 34.2 mW in shift, 60.4 mW in bist, leakage 50.7 uW, typical corner | `base_layers_4` |
+| Static IR drop | 2% per rail at 1.25 times each mode's power | 0.651% in func, 0.318% in shift, 0.715% in bist, at the workload's power (limit 1.6%), at 1.1 and 1.2 | `base_layers_4`, `eco_rev12_rec` |
+| Power | | 54.0 mW in func, 34.2 mW in shift, 60.4 mW in bist, leakage 50.7 uW, typical corner, at 1.1 and 1.2 | `base_layers_4`, `eco_rev12_rec` |
 | Hold buffers | under 8% of cell area | 0.53% (264 cells) | `base_layers_4` |
-| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS in both, and with `--release` | `base_layers_4`, `release_1_1` |
+| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS in both, and with `--release`, at 1.1; at 1.2 PASS in both and with `--release` in func (shift's release run still to run) | `base_layers_4`, `release_1_1`, `eco_rev12_rec`, `release_1_2` |
 | Decap cells | | 51,554, 1,692 pF, ten times the clock network's charge per cycle | `base_layers_4` |
-| Spare cells | 1 to 2% of the logic cells | 564 (1.7%) in 47 clusters, with 188 tie cells | `base_layers_4` |
+| Spare cells | 1 to 2% of the logic cells | 564 (1.7%) in 47 clusters, with 188 tie cells; 16 in use at 1.2 | `base_layers_4`, `eco_rev12_rec` |
 
 Power and IR drop are typical-corner figures with the kit's typical SRAM view, so they are estimates
 (`doc/power.rst`). The kit's extra DRC rules ran on the release 1.1 GDS as well and found nothing beyond the kit's own pad-cell markers. The
-antenna deck without diode credit found 0 markers on it (`runs/release_1_1.rst`).
+antenna deck without diode credit found 0 markers on it (`runs/release_1_1.rst`), and 0 on release 1.2's GDS, where
+the extra rules did not run (`runs/release_1_2.rst`).
 
 ## Layout of the repository
 
@@ -156,5 +158,6 @@ own scripts cover what it does not measure, and each was seen to fail on a bad i
 | `scripts/gds_same.py` | geometry comparison of two GDS files with KLayout's LayoutDiff |
 | `scripts/gds_layer_diff.py` | the layers on which two GDS files differ, by XOR of each layer, for the masks that an ECO touches |
 | `scripts/netlist_same.py` | two synthesized netlists compared without their source-location attributes |
+| `scripts/def_net_diff.py`, `scripts/eco_spares.py`, `scripts/eco_picture.py` | release 1.2's record: the nets that differ between two DEF files, the spares in use with the net on each pin, and a picture of the shapes that differ between two GDS files |
 | `scripts/antenna_strict.sh` | the kit's antenna deck without diode credit, with markers counted by rule (`scripts/lyrdb_count.py`) |
 | `scripts/ir_report.py`, `scripts/port_slack.py` | the power and IR page and the port slack page, which refuse a missing or inconsistent sign-off figure |
