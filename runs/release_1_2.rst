@@ -286,10 +286,10 @@ Release runs
 ------------
 
 ``signoff run signoff/bluffton.toml --release`` for each variant in the same clone, with its own ``--out``
-(``build/signoff/release-func`` at six jobs, ``build/signoff/release-shift`` at four), with only the project's own
-row of section "Nets rerouted" on the pending list, which names no check of this configuration. They started when
-the record run's func and shift variants had written ``runs/signoff.csv``, beside its bist variant and own checks
-and the views below. The func run passed in 83 minutes:
+(``build/signoff/release-func`` and ``build/signoff/release-shift``), with only the project's own row of section
+"Nets rerouted" on the pending list, which names no check of this configuration. The func run started when the record
+run's func and shift variants had written ``runs/signoff.csv``, beside its bist variant and own checks and the views
+below, at six jobs, and passed in 83 minutes:
 
 .. code-block:: text
 
@@ -298,14 +298,23 @@ and the views below. The func run passed in 83 minutes:
    SIGNOFF PASS bluffton-func: 30 passed; not applicable: lock, rebuilt, levels, faults
    note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
-Its figures equal those of the record run, every one of 154 but the simulator's own run time, and the record check
-passed against ``runs/signoff.csv``.
+A first shift run, at four jobs beside the others, had passed design, size, structure, lvs, frozen, routing, drc,
+placement, crossings and antenna, with no check failed, when the session that ran it stopped, two hours after its
+start. It was run again on the same database and checkout (``-D activity=shift``, twelve jobs, beside the extra DRC
+below) and passed in 58 minutes:
 
-The shift run had not ended when the session stopped, two hours after its start, and it was stopped with it. By
-then it had passed design, size, structure, lvs, frozen, routing, drc, placement, crossings and antenna, with no
-check failed; its bench, gate-level, mutant and timing checks were still running. So ``--release`` on the shift
-variant is still to run. The record run's shift variant, on the same database and checkout, gave SIGNOFF PASS with
-29 checks passed and the record check not applicable.
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 153 s
+   PASS  gatesim      24 of 24 items passed, 2930 s
+   PASS  mutants      2 of 2 items passed, 3008 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bluffton-shift: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+In both variants the figures equal those of the record run, every one of 154 but the simulator's own run time, and
+the record check passed against ``runs/signoff.csv``. The mutant survivors of the shift run are the two of the record
+run and of ``doc/testplan.rst``: group 1's gated shift clock stuck at 1 at its clock mux, and bit 5 of the word
+decoder's quiet counter inverted in its increment.
 
 Views
 -----
@@ -323,6 +332,42 @@ and fast corners, each written in a session of its own corner), and the views ch
 LEF pin and on a pin missing from the fast Liberty, as it must. The GDS of the views has the same geometry as the
 record run's (``scripts/gds_same.py``), though the files are not byte for byte equal.
 
+Decks not run at sign-off
+-------------------------
+
+The kit's extra DRC rules ran on the 1.2 GDS in the deck variant ``-D decks=extra``, with
+``--only drc -j 2 --out build/signoff/extra-drc`` in the clone, beside the shift release run (60 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3607 s
+   note: not counted: 915 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Markers
+   * - front end
+     - 41
+     - 0
+   * - back end
+     - 541
+     - 915, all Pad.fR inside the kit's pad cells (519 Pad.fR_M2, 108 Pad.fR_TM2, 72 each of Pad.fR_M3, M4, M5
+       and TM1), as at release 1.1
+   * - extra rules
+     - 272
+     - 0
+   * - density
+     - 7
+     - 0
+   * - wells
+     - 9
+     - 0
+
+The rules and markers are counted from the run's ``drc/*.lyrdb`` reports.
+
 The kit's antenna deck without diode credit (``scripts/antenna_strict.sh`` on ``build/gds/rev12/bluffton_chip.gds``
 in the clone) found 0 markers in its 31 rules, as on release 1.1's GDS.
 
@@ -330,7 +375,7 @@ Release 1.1 and 1.2 side by side
 --------------------------------
 
 Release 1.1's columns come from its release runs and its record run's bist variant (``runs/release_1_1.rst``);
-release 1.2's from the func release run above and the record run's shift and bist variants.
+release 1.2's from its two release runs above and its record run's bist variant.
 
 .. Written by scripts/release_compare.py from the sign-off reports of the two releases.
 
@@ -451,14 +496,11 @@ capture at the slow corner fall by 0.001 ns, on paths that the new loads on the 
 drop and power figures agree to the shown digits (bist power 60.42 against 60.44 mW). The logic cells row is the
 figure of ``files.synth``, the netlist that equivalence compares against: at 1.2 it is the patched RTL synthesized
 afresh, 280 logic cells more than 1.1's, while the layout keeps release 1.1's cells (44,840 placed, the same cell
-area) with 16 spares wired in. The func figures of the 1.2 column are those of the record run as well.
+area) with 16 spares wired in. The func and shift figures of the 1.2 column are those of the record run as well.
 
 Not run
 -------
 
-- ``signoff run --release`` on the shift variant did not finish (section "Release runs").
-- The kit's extra DRC rules (``-D decks=extra``) did not run on the 1.2 GDS; at release 1.1 they found nothing
-  beyond the kit's pad-cell markers. The sign-off's DRC ran the main and density decks on it and passed.
 - No lock check ran in the clone, which has no locked limits beside it. ``signoff lock`` passes on main in
   ``make ci``.
 - Power and IR drop are typical-corner estimates with the kit's typical SRAM view, as at releases 1.0 and 1.1.

@@ -24,4 +24,4 @@ release_1_1,base_layers_4,constraints/*.sdc,release,func PASS and shift PASS wit
 eco_dev_1,rtl of release 1.1 with eco/busy_seen.patch,constraints/*.sdc,sign-off,func and shift FAIL: routing and drc (2 M2.b) and record,44840,,,826804,52.5,,0.538,0.070,,eco_rev12.rst
 eco_dev_2,rtl of release 1.1 with eco/busy_seen.patch,constraints/*.sdc,sign-off,func and shift 30 passed; record fails until the release run; bist power and IR pass,44840,,,826804,52.5,,0.538,0.070,,eco_rev12.rst
 eco_rev12_rec,rtl of release 1.1 with eco/busy_seen.patch,constraints/*.sdc,sign-off,func PASS; shift PASS; bist power and IR pass; five own checks pass; frozen: cells added/removed/resized/moved 0,44840,,,826804,52.5,,0.538,0.070,284,release_1_2.rst
-release_1_2,eco_rev12_rec,constraints/*.sdc,release,func PASS with --release; shift --release stopped with the session after 10 checks passed; make views FLOW_VARIANT=rev12 and its check pass,41727,33557,,826804,52.5,,0.538,0.070,83,release_1_2.rst
+release_1_2,eco_rev12_rec,constraints/*.sdc,release,func PASS with --release; shift PASS with --release (second run; the first stopped with its session after 10 checks passed); make views FLOW_VARIANT=rev12 and its check pass,41727,33557,,826804,52.5,,0.538,0.070,83,release_1_2.rst
