@@ -190,7 +190,9 @@ nets: ``clknet_0_u_core.g_column[6].u_column.g_region[0].u_region.g_entry[3].gat
 run ``eco_dev_1``, and ``u_core.read_data[6]``, beside which the ECO's first session left one router error.
 This misses "only nets whose pins changed are rerouted" by three nets, and stands in ``signoff/pending`` with its
 cause and trials. The frozen check counts 44 rerouted nets (``nets_rerouted``); how it counts one more than the DEF
-comparison was not read.
+comparison was not read. ``scripts/def_net_diff.py`` on the two DEF files that the frozen check itself writes
+(``frozen/start.def`` and ``frozen/final.def`` of the record run's func variant) also lists 43, so the difference
+is not in the exported DEF files.
 
 The ECO's sessions:
 
@@ -507,5 +509,5 @@ Not run
 - No ATPG or fault simulation ran; the faults that scan no longer reaches come from reasoning on the netlist
   (``doc/testplan.rst``).
 - The frozen check's count of 44 rerouted nets against the DEF comparison's 43 was not traced into the sign-off
-  command.
+  command; the DEF comparison gives 43 on the frozen check's own DEF files as well.
 - Three held nets are routed again (section "Nets rerouted"); this stands in ``signoff/pending``.
