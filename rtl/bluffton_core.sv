@@ -368,6 +368,7 @@ module bluffton_core #(
     .bist_fail_bits(bist_fail_bits),
     .event_path_in_reset(event_path_in_reset),
     .link_in_reset(link_in_reset),
+    .east_busy_sync(east_busy_sync),
     .spare(test_spare),
     .outstanding(outstanding),
     .next_number(next_number),

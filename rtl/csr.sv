@@ -18,6 +18,7 @@ module csr (
   input  logic [bluffton_pkg::COLUMNS-1:0]   bist_fail_bits,
   input  logic                               event_path_in_reset,
   input  logic                               link_in_reset,
+  input  logic                               east_busy_sync,
   input  logic [15:0]                        spare,
   input  logic [4:0]                         outstanding,
   input  logic [7:0]                         next_number,
@@ -157,6 +158,19 @@ module csr (
     end
   end
 
+  // Busy seen since the last write to STATUS
+  logic busy_seen;
+
+  always_ff @(posedge clk or negedge event_rst_n) begin
+    if (!event_rst_n) begin
+      busy_seen <= 1'b0;
+    end else if (write_valid && (request_address == ADDRESS_STATUS)) begin
+      busy_seen <= 1'b0;
+    end else if (east_busy_sync) begin
+      busy_seen <= 1'b1;
+    end
+  end
+
   // Read data, held for the SPI side until the next read
   logic [15:0] read_value;
 
@@ -167,7 +181,7 @@ module csr (
       ADDRESS_CONTROL: read_value = {14'd0, control};
       ADDRESS_WINDOW: read_value = {9'd0, window};
       ADDRESS_CROSSING_STEP: read_value = crossing_step;
-      ADDRESS_STATUS: read_value = {11'd0, link_in_reset, event_path_in_reset, bist_running, bist_fail, bist_done};
+      ADDRESS_STATUS: read_value = {10'd0, busy_seen, link_in_reset, event_path_in_reset, bist_running, bist_fail, bist_done};
       ADDRESS_BIST_FAIL: read_value = {8'd0, bist_fail_bits};
       ADDRESS_SPARE: read_value = spare_sync;
       ADDRESS_QUEUE: read_value = {next_number, 3'd0, outstanding};

@@ -7,6 +7,13 @@ package bluffton_model_pkg;
   localparam int FIFO_WORDS = 514;
   localparam int AGE_LIMIT = 120;
   localparam real NEVER = 1.0e15;
+  // setup and hold window taken around a flop's sampling edge
+  localparam real SKEW = 1.0;
+  // a register write acts within these core cycles after its 24th SPI edge
+  localparam real WRITE_FIRST = 1.0;
+  localparam real WRITE_LAST = 8.0;
+  // core cycles from a reset's release until the busy synchronizer can set BUSY_SEEN again
+  localparam real REFILL = 5.0;
 
   // Fault of the SRAM model tb/sram_macro_model.sv, set by the bench: bit sram_stuck_bit of the SRAM of column
   // sram_stuck_column reads as sram_stuck_value, at sram_stuck_address or at every address when that is negative.
@@ -113,12 +120,29 @@ package bluffton_model_pkg;
     int events_checked;
     int hits_checked;
 
+    // BUSY_SEEN. A busy level may set the bit at any core edge in [set_lo, set_hi] and surely sets it at every
+    // edge in [run_lo, run_hi]. A clear may act anywhere in [clear_lo, clear_hi] and surely acts once in it, and
+    // a reset holds the bit at zero over [zero_lo, zero_hi] (empty for a write).
+    real set_lo[$];
+    real set_hi[$];
+    real run_lo[$];
+    real run_hi[$];
+    real clear_lo[$];
+    real clear_hi[$];
+    real zero_lo[$];
+    real zero_hi[$];
+    int busy_open = -1;
+    int chip_hold = -1;
+    int event_hold = -1;
+    int bist_hold = -1;
+
     function new(real core_period);
       period = core_period;
       dec_lo = 2.0 * period;
       dec_hi = 14.0 * period;
       dec_nom = 6.0 * period;
       epoch_start(0.0, 1);
+      chip_hold = hold_start(0.0, 0.0);
     endfunction
 
     function void fail(string text);
@@ -825,6 +849,122 @@ package bluffton_model_pkg;
     function void check_counter(int address, int value, string name);
       if (value < cnt_min[address] || value > cnt_max[address])
         fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, cnt_min[address], cnt_max[address]));
+    endfunction
+
+    // BUSY_SEEN inputs
+    function void busy_rise(real t);
+      busy_open = set_lo.size();
+      set_lo.push_back(t + 2.0 * period - SKEW);
+      set_hi.push_back(NEVER);
+      run_lo.push_back(t + 2.0 * period + SKEW);
+      run_hi.push_back(NEVER);
+    endfunction
+
+    // A level that no core edge samples cleanly is dropped; one shorter than two periods may set the bit but need not
+    function void busy_fall(real t, real t_rise, bit missed);
+      if (busy_open < 0) return;
+      if (missed) begin
+        set_lo[busy_open] = NEVER;
+        run_lo[busy_open] = NEVER;
+      end else begin
+        set_hi[busy_open] = t + 2.0 * period + SKEW;
+        run_hi[busy_open] = t + 2.0 * period - SKEW;
+        if (t - t_rise < 2.0 * period) run_lo[busy_open] = NEVER;
+      end
+      busy_open = -1;
+    endfunction
+
+    function int hold_start(real lo, real hi);
+      clear_lo.push_back(lo);
+      clear_hi.push_back(NEVER);
+      zero_lo.push_back(hi);
+      zero_hi.push_back(NEVER);
+      return clear_lo.size() - 1;
+    endfunction
+
+    // returns -1, the index of no open hold
+    function int hold_end(int index, real lo, real hi);
+      if (index >= 0) begin
+        zero_hi[index] = lo;
+        clear_hi[index] = hi + REFILL * period;
+      end
+      return -1;
+    endfunction
+
+    // rst_n clears CONTROL, so an event-path reset written there ends with it
+    function void chip_reset_fall(real t);
+      if (chip_hold >= 0) return;
+      event_hold = hold_end(event_hold, t, t);
+      chip_hold = hold_start(t, t + 0.5);
+    endfunction
+
+    function void chip_reset_rise(real t);
+      chip_hold = hold_end(chip_hold, t, t + 3.0 * period);
+    endfunction
+
+    function void bist_enable(real t, bit level);
+      if (level && bist_hold < 0) bist_hold = hold_start(t, t + 8.0 * period);
+      if (!level) bist_hold = hold_end(bist_hold, t, t + 8.0 * period);
+    endfunction
+
+    function void register_write(int address, int data, real t24);
+      if (address == 1 && data[1] && event_hold < 0) event_hold = hold_start(t24, t24 + 12.0 * period);
+      if (address == 1 && !data[1]) event_hold = hold_end(event_hold, t24, t24 + 12.0 * period);
+      if (address == 4) begin
+        clear_lo.push_back(t24 + WRITE_FIRST * period);
+        clear_hi.push_back(t24 + WRITE_LAST * period);
+        zero_lo.push_back(NEVER);
+        zero_hi.push_back(0.0);
+      end
+    endfunction
+
+    // latest time in [lo, hi] that no reset holds, below lo if there is none
+    function real last_free(real lo, real hi);
+      real t;
+      bit moved;
+      t = hi;
+      do begin
+        moved = 0;
+        foreach (zero_lo[i])
+          if (t >= lo && zero_lo[i] <= t && t <= zero_hi[i]) begin
+            t = zero_lo[i] - 0.001;
+            moved = 1;
+          end
+      end while (moved);
+      return t;
+    endfunction
+
+    function bit surely_cleared(real a, real b);
+      foreach (clear_lo[i]) begin
+        if (clear_lo[i] > a && clear_hi[i] <= b) return 1;
+        if (zero_lo[i] <= zero_hi[i] && zero_lo[i] <= b && zero_hi[i] > a) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit maybe_cleared(real a, real b);
+      foreach (clear_lo[i])
+        if (clear_lo[i] <= b && clear_hi[i] >= a) return 1;
+      return 0;
+    endfunction
+
+    // STATUS[5] for a read that the core takes at some edge in [s_lo, s_hi]: 1, 0, or -1 where either can come
+    function int busy_seen_expect(real s_lo, real s_hi);
+      bit may_be_set;
+      bit surely_set;
+      may_be_set = 0;
+      surely_set = 0;
+      foreach (set_lo[i]) begin
+        real t;
+        if (set_lo[i] > s_hi) continue;
+        t = last_free(set_lo[i], rmin(set_hi[i], s_hi));
+        if (t >= set_lo[i] && !surely_cleared(t, rmax(t, s_lo))) may_be_set = 1;
+        // the last edge of the run before the read, and nothing that may clear from there on
+        t = rmin(run_hi[i], s_lo);
+        if (t - period >= run_lo[i] && !maybe_cleared(t - period - SKEW, s_hi)) surely_set = 1;
+      end
+      if (!may_be_set) return 0;
+      return surely_set ? 1 : -1;
     endfunction
 
   endclass
