@@ -19,9 +19,10 @@ source $constraints/ports.tcl
 # Tester
 set tester_inputs [get_ports {west_data* west_frame spi_mosi spi_cs_n}]
 set tester_outputs [get_ports {east_data* east_frame spi_miso test_bist_done test_bist_fail}]
-# Inputs change 5 ns before a rising core_clk edge, within 2.5 ns as in shift, and outputs are strobed then too.
-set_input_delay -clock core_clk -max 20.0 $tester_inputs
-set_input_delay -clock core_clk -min 17.5 $tester_inputs
+# Inputs change 5 ns before a rising core_clk edge and settle within 2.5 ns, as in shift. Outputs are strobed when
+# the inputs change.
+set_input_delay -clock core_clk -max 22.5 $tester_inputs
+set_input_delay -clock core_clk -min 20.0 $tester_inputs
 set_output_delay -clock core_clk -max 5.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
 

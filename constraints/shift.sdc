@@ -36,10 +36,10 @@ source $constraints/ports.tcl
 # Tester
 set tester_inputs [get_ports {west_data* west_frame spi_mosi spi_cs_n}]
 set tester_outputs [get_ports {east_data* east_frame spi_miso test_bist_done test_bist_fail}]
-# Inputs change 45 ns into the shift cycle, 7.5 ns after the group 3 pulse, within 2.5 ns. Counted from shift_clk3,
-# each group takes them at its next pulse.
-set_input_delay -clock shift_clk3 -max 7.5 $tester_inputs
-set_input_delay -clock shift_clk3 -min 5.0 $tester_inputs
+# Inputs change 45 ns into the shift cycle, 7.5 ns after the group 3 pulse, and settle within 2.5 ns. Counted from
+# shift_clk3, each group takes them at its next pulse.
+set_input_delay -clock shift_clk3 -max 10.0 $tester_inputs
+set_input_delay -clock shift_clk3 -min 7.5 $tester_inputs
 # Outputs are strobed at 49 ns, 1 ns before the next group 0 pulse, because chains 6 and 7 shift at 37.5 ns and
 # their pad alone takes about 4.6 ns into 10 pF.
 set_output_delay -clock shift_clk0 -max 1.0 $tester_outputs

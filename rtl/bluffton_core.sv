@@ -54,6 +54,7 @@ module bluffton_core #(
   logic       spi_shift_rst_n;
   logic       spi_hold_rst_n;
   logic       bist_request;
+  logic       bist_running;
   logic       event_path_in_reset;
   logic       link_in_reset;
   logic       link_reset;
@@ -68,6 +69,7 @@ module bluffton_core #(
     .scan_mode(scan_mode),
     .shift_mode(shift_mode),
     .test_bist_en(test_bist_en),
+    .bist_running(bist_running),
     .link_reset(link_reset),
     .event_reset(event_reset),
     .clk_group(clk_group),
@@ -134,6 +136,7 @@ module bluffton_core #(
   logic        trigger_valid;
   logic [7:0]  trigger_tag;
   logic [7:0]  now_tag;
+  logic        now_locked;
   logic        count_hit;
   logic        count_malformed;
   logic        count_cut;
@@ -153,6 +156,7 @@ module bluffton_core #(
     .trigger_valid(trigger_valid),
     .trigger_tag(trigger_tag),
     .now_tag(now_tag),
+    .now_locked(now_locked),
     .count_hit(count_hit),
     .count_malformed(count_malformed),
     .count_cut(count_cut)
@@ -214,6 +218,7 @@ module bluffton_core #(
   logic [COLUMNS-1:0]      column_trigger_stale;
   logic [COLUMNS-1:0]      column_trigger_phase;
   logic [COLUMNS-1:0][7:0] column_now_tag;
+  logic [COLUMNS-1:0]      column_now_locked;
 
   trig_bcast u_trig_bcast (
     .clk(hub_clk),
@@ -224,12 +229,14 @@ module bluffton_core #(
     .head_stale(queue_stale),
     .head_phase(queue_phase),
     .now_tag(now_tag),
+    .now_locked(now_locked),
     .column_trigger_valid(column_trigger_valid),
     .column_trigger_number(column_trigger_number),
     .column_trigger_tag(column_trigger_tag),
     .column_trigger_stale(column_trigger_stale),
     .column_trigger_phase(column_trigger_phase),
-    .column_now_tag(column_now_tag)
+    .column_now_tag(column_now_tag),
+    .column_now_locked(column_now_locked)
   );
 
   // Columns
@@ -265,6 +272,7 @@ module bluffton_core #(
       .trigger_stale(column_trigger_stale[index]),
       .trigger_phase(column_trigger_phase[index]),
       .now_tag(column_now_tag[index]),
+      .now_locked(column_now_locked[index]),
       .window(window),
       .done_phase(column_done_phase[index]),
       .count_hit_lost(count_hit_lost[index]),
@@ -331,7 +339,6 @@ module bluffton_core #(
   logic [6:0]  request_address;
   logic [15:0] request_data;
   logic [15:0] read_data;
-  logic        bist_running;
   logic        bist_done;
   logic        bist_fail;
   logic [COLUMNS-1:0] bist_fail_bits;

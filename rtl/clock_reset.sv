@@ -8,6 +8,7 @@ module clock_reset (
   input  logic       scan_mode,
   input  logic       shift_mode,
   input  logic       test_bist_en,
+  input  logic       bist_running,
   input  logic       link_reset,
   input  logic       event_reset,
   output logic [3:0] clk_group,
@@ -192,14 +193,19 @@ module clock_reset (
     .data_out(bist_request)
   );
 
-  // Event-path reset from CONTROL.EVENT_RESET or a BIST request
+  // Event-path reset from CONTROL.EVENT_RESET, a BIST request or a BIST run
+  // A run goes on to its end when test_bist_en falls early, and the column
+  // FIFOs share the SRAMs with it, so the reset lasts until the run is over.
+  logic bist_hold;
   logic event_reset_q;
+
+  assign bist_hold = bist_request | bist_running;
 
   always_ff @(posedge clk_group[0] or negedge core_rst_n) begin
     if (!core_rst_n) begin
       event_reset_q <= 1'b0;
     end else begin
-      event_reset_q <= !(event_reset | bist_request);
+      event_reset_q <= !(event_reset | bist_hold);
     end
   end
 
@@ -212,7 +218,7 @@ module clock_reset (
     if (!core_rst_n) begin
       link_reset_q <= 1'b0;
     end else begin
-      link_reset_q <= !(link_reset | event_reset | bist_request);
+      link_reset_q <= !(link_reset | event_reset | bist_hold);
     end
   end
 
@@ -233,7 +239,30 @@ module clock_reset (
   assign west_rst_n = scan_mode ? rst_n : west_rst_sync_n;
 
   // SPI resets: shift logic also while spi_cs_n is high, held registers by the chip reset only
-  assign spi_shift_rst_n = scan_mode ? rst_n : (rst_n & !spi_cs_n);
+  // After the chip reset the shift logic stays in reset until core_clk has
+  // seen spi_cs_n high, so a transfer that the reset cut is lost whole and the
+  // next one starts at its first bit. The arm flop can only rise within three
+  // core cycles of a sample of spi_cs_n high, well before the first rising
+  // spi_sclk edge, which comes half an SPI period after spi_cs_n falls.
+  logic spi_select_idle;
+  logic spi_armed;
+
+  sync_2ff u_sync_spi_select (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .data_in(spi_cs_n),
+    .data_out(spi_select_idle)
+  );
+
+  always_ff @(posedge clk_group[0] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      spi_armed <= 1'b0;
+    end else if (spi_select_idle) begin
+      spi_armed <= 1'b1;
+    end
+  end
+
+  assign spi_shift_rst_n = scan_mode ? rst_n : (rst_n & !spi_cs_n & spi_armed);
   assign spi_hold_rst_n = rst_n;
 
   // Status

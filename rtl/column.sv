@@ -18,6 +18,7 @@ module column #(
   input  logic        trigger_stale,
   input  logic        trigger_phase,
   input  logic [7:0]  now_tag,
+  input  logic        now_locked,
   input  logic [6:0]  window,
   output logic        done_phase,
   output logic        count_hit_lost,
@@ -41,8 +42,10 @@ module column #(
   logic [7:0]                copy_tag;
   logic                      copy_stale;
   logic [7:0]                copy_now_tag;
+  logic                      copy_now_locked;
+  logic [7:0]                copy_distance;
   logic                      copy_new;
-  logic                      trigger_seen;
+  logic                      window_open;
   logic                      end_write;
   logic                      truncated;
   logic [7:0]                refused_count;
@@ -68,6 +71,22 @@ module column #(
   assign phase_differs_done = trigger_phase != done_phase;
   assign phase_differs_copy = trigger_phase != copy_phase;
 
+  // Window state
+  // The window opens with each new head that is not stale, and closes until
+  // the next head once now has passed the current tag by more than the age
+  // limit. now steps one crossing a cycle at most, so the distance cannot skip
+  // over the limit. The first hit after reset loads now at once, so the window
+  // stays closed until now is locked and a new head comes.
+  logic [7:0] tag_next;
+  logic [7:0] distance_next;
+  logic       passed_next;
+  logic       new_head;
+
+  assign tag_next = trigger_valid ? trigger_tag : copy_tag;
+  assign distance_next = now_tag - tag_next;
+  assign passed_next = !distance_next[7] && (distance_next[6:0] > 7'(AGE_LIMIT));
+  assign new_head = trigger_valid && phase_differs_copy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_number <= '0;
@@ -75,8 +94,10 @@ module column #(
       copy_tag <= '0;
       copy_stale <= 1'b0;
       copy_now_tag <= '0;
+      copy_now_locked <= 1'b0;
+      copy_distance <= '0;
       copy_new <= 1'b0;
-      trigger_seen <= 1'b0;
+      window_open <= 1'b0;
     end else begin
       if (trigger_valid) begin
         copy_number <= trigger_number;
@@ -87,9 +108,15 @@ module column #(
         if (!(service && !end_write)) begin
           copy_stale <= trigger_stale;
         end
-        trigger_seen <= 1'b1;
       end
       copy_now_tag <= now_tag;
+      copy_now_locked <= now_locked;
+      copy_distance <= distance_next;
+      if (!now_locked || passed_next || (trigger_valid && trigger_stale)) begin
+        window_open <= 1'b0;
+      end else if (new_head) begin
+        window_open <= 1'b1;
+      end
       copy_new <= trigger_valid && (end_write ? phase_differs_copy : phase_differs_done);
     end
   end
@@ -109,11 +136,13 @@ module column #(
       .hit_write(hit_valid && (hit_region == 2'(index))),
       .hit_tag(hit_tag),
       .hit_tot(hit_tot),
-      .trigger_seen(trigger_seen),
       .current_tag(copy_tag),
+      .current_distance(copy_distance),
+      .window_open(window_open),
       .serving(serving),
       .window(window),
       .now_tag(copy_now_tag),
+      .now_locked(copy_now_locked),
       .match(region_match[index]),
       .match_tag(region_match_tag[index]),
       .match_tot(region_match_tot[index]),

@@ -10,12 +10,14 @@ module trig_bcast (
   input  logic                                  head_stale,
   input  logic                                  head_phase,
   input  logic [7:0]                            now_tag,
+  input  logic                                  now_locked,
   output logic [bluffton_pkg::COLUMNS-1:0]      column_trigger_valid,
   output logic [bluffton_pkg::COLUMNS-1:0][7:0] column_trigger_number,
   output logic [bluffton_pkg::COLUMNS-1:0][7:0] column_trigger_tag,
   output logic [bluffton_pkg::COLUMNS-1:0]      column_trigger_stale,
   output logic [bluffton_pkg::COLUMNS-1:0]      column_trigger_phase,
-  output logic [bluffton_pkg::COLUMNS-1:0][7:0] column_now_tag
+  output logic [bluffton_pkg::COLUMNS-1:0][7:0] column_now_tag,
+  output logic [bluffton_pkg::COLUMNS-1:0]      column_now_locked
 );
 
   import bluffton_pkg::*;
@@ -26,6 +28,7 @@ module trig_bcast (
   logic       stage_stale;
   logic       stage_phase;
   logic [7:0] stage_now_tag;
+  logic       stage_now_locked;
 
   // Centre stage
   always_ff @(posedge clk or negedge rst_n) begin
@@ -36,6 +39,7 @@ module trig_bcast (
       stage_stale <= 1'b0;
       stage_phase <= 1'b0;
       stage_now_tag <= '0;
+      stage_now_locked <= 1'b0;
     end else begin
       stage_valid <= head_valid;
       stage_number <= head_number;
@@ -43,6 +47,7 @@ module trig_bcast (
       stage_stale <= head_stale;
       stage_phase <= head_phase;
       stage_now_tag <= now_tag;
+      stage_now_locked <= now_locked;
     end
   end
 
@@ -59,6 +64,7 @@ module trig_bcast (
         column_trigger_stale[column] <= 1'b0;
         column_trigger_phase[column] <= 1'b0;
         column_now_tag[column] <= '0;
+        column_now_locked[column] <= 1'b0;
       end else begin
         column_trigger_valid[column] <= stage_valid;
         column_trigger_number[column] <= stage_number;
@@ -66,6 +72,7 @@ module trig_bcast (
         column_trigger_stale[column] <= stage_stale;
         column_trigger_phase[column] <= stage_phase;
         column_now_tag[column] <= stage_now_tag;
+        column_now_locked[column] <= stage_now_locked;
       end
     end
   end

@@ -20,6 +20,7 @@ module word_decode (
   output logic        trigger_valid,
   output logic [7:0]  trigger_tag,
   output logic [7:0]  now_tag,
+  output logic        now_locked,
   output logic        count_hit,
   output logic        count_malformed,
   output logic        count_cut
@@ -118,9 +119,10 @@ module word_decode (
   end
 
   // Newest hit tag
-  // The first hit after reset loads both the newest hit tag and now_tag.
-  // Without it a first tag 121 to 127 crossings behind the reset value would
-  // be dropped on arrival by the age rule.
+  // The first hit after reset loads both the newest hit tag and now_tag, and
+  // now_locked goes with now_tag to the regions, which apply the age rule only
+  // to a locked now. The hit reaches its region a cycle before the loaded
+  // now_tag does, and would otherwise be judged against the old value.
   // A free-run step also carries the newest hit tag along once now_tag has
   // caught up. Left behind, it would read as ahead of now_tag after 128
   // crossings of free run and pull now_tag 128 crossings forward.
@@ -151,6 +153,8 @@ module word_decode (
       newest_hit <= now_tag + 8'd1;
     end
   end
+
+  assign now_locked = tag_locked;
 
   // Crossing counter
   always_ff @(posedge clk or negedge rst_n) begin
