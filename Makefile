@@ -90,12 +90,7 @@ $(RESULTS)/5_4_eco.done: $(RESULTS)/5_3_fillcell.odb
 VIEWS = build/views
 VIEW_CORNERS = slow typ fast
 
-# FLOW_VARIANT=rev12 gives the views of release 1.2. Its layout is built by make eco in the base variant, since the
-# ECO starts from the base variant's final database; the views are then written from the rev12 results.
-VIEW_GDS = $(if $(filter base,$(FLOW_VARIANT)),build/gds/bluffton_chip.gds,build/gds/$(FLOW_VARIANT)/bluffton_chip.gds)
-
-views: $(if $(filter base,$(FLOW_VARIANT)),final gds,)
-	$(if $(filter base,$(FLOW_VARIANT)),,$(MAKE) eco FLOW_VARIANT=base)
+views: final gds
 	$(MAKE) view-files
 
 # The views of the results as they stand, with no flow stage run again
@@ -113,7 +108,7 @@ view-files:
 	cp $(RESULTS)/bluffton_chip_max.spef $(RESULTS)/bluffton_chip_typ.spef $(RESULTS)/bluffton_chip_min.spef $(VIEWS)/
 	cp $(RESULTS)/bluffton_chip.lef $(VIEWS)/
 	cp $(RESULTS)/6_final.v $(VIEWS)/bluffton_chip.v
-	cp $(VIEW_GDS) $(VIEWS)/
+	cp build/gds/bluffton_chip.gds $(VIEWS)/
 	cp constraints/*.sdc constraints/*.tcl $(VIEWS)/
 	python3 scripts/check_views.py $(VIEWS)
 
@@ -147,8 +142,8 @@ pad-map:
 routed-picture: gds
 	$(PYTHON_EXE) scripts/layout_picture.py build/gds/bluffton_chip.gds runs/routed.png
 
-# Sign-off of release 1.2 in every variant, and the own checks
-signoff: eco
+# Sign-off in every variant, and the own checks
+signoff: final gds
 	bash scripts/signoff.sh
 
 # doc/power.rst and its drop maps from the last sign-off. A mode without power or IR figures fails the target;
@@ -266,80 +261,3 @@ sram-compare-faults: sram-compare
 gds: $(RESULTS)/6_final.gds
 	python3 scripts/gds_finish.py $< build/gds/bluffton_chip.gds
 	python3 scripts/gds_density.py build/gds/bluffton_chip.gds --report build/gds/bluffton_chip.density.txt
-
-# Release 1.2
-# Release 1.1's base layers are built from rtl/ as it stands. The change is the patch in eco/ on a copy of the RTL,
-# the bench and the design description, synthesized in the flow variant rev12, and a metal-only ECO on release 1.1's
-# final database, written there as 6_1_fill.odb for the flow's final report and GDS.
-ECO_SOURCE = build/eco/source
-ECO_VARIANT = rev12
-ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/bluffton/$(ECO_VARIANT)
-ECO_GDS = build/gds/$(ECO_VARIANT)/bluffton_chip.gds
-ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(BUILD) \
-  FLOW_VARIANT=$(ECO_VARIANT) \
-  NUM_CORES=$(NUM_CORES)
-
-.PHONY: eco-source eco-synth eco eco-route eco-gds
-
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb design.json $(ECO_SOURCE)/
-	for patch in eco/*.patch; do patch -p1 -s -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; done
-	jq --arg dir $(ECO_SOURCE)/ '.files |= map($$dir + .) | .bench.files |= map($$dir + .) | .model = $$dir + .model' \
-	  $(ECO_SOURCE)/design.json > build/eco/design.json
-
-eco-synth: eco-source
-	mkdir -p $(ECO_RESULTS)
-	cp constraints/*.tcl $(ECO_RESULTS)/
-	$(ECO_ORFS) synth VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SOURCE)/,$(shell jq -r '.files[]' design.json))"
-
-eco: final gds eco-synth
-	$(MAKE) eco-route eco-gds
-
-# The ECO proper, on the final database as it stands
-ECO_ROUTE_ITERATIONS = 64
-
-eco-route:
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	cp constraints/*.tcl $(ECO_RESULTS)/
-	openroad -no_init -no_splash -exit -threads 1 -python scripts/eco_fill.py remove $(RESULTS)/6_final.odb \
-	  $(ECO_RESULTS)/6_0_fill.txt $(ECO_RESULTS)/6_0_start.odb
-	rm -f $(ECO_RESULTS)/6_0_eco.odb
-	grep -v '^#' flow/eco_rev12_release.txt > $(ECO_RESULTS)/6_0_eco_released.txt
-	for round in 1 2 3; do \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_rev12.tcl RUN_LOG_NAME_STEM=6_0_eco_$$round \
-	    ECO_START=$(ECO_RESULTS)/6_0_start.odb ECO_RELEASED=$(ECO_RESULTS)/6_0_eco_released.txt \
-	    ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) || exit 1; \
-	  test -f $(ECO_RESULTS)/6_0_eco.odb && break; \
-	done
-	test -f $(ECO_RESULTS)/6_0_eco.odb || { echo "eco-route: router errors left after three sessions"; exit 1; }
-	openroad -no_init -no_splash -exit -threads 1 -python scripts/eco_fill.py restore $(ECO_RESULTS)/6_0_eco.odb \
-	  $(ECO_RESULTS)/6_0_fill.txt $(ECO_RESULTS)/6_0_eco_nets.txt $(ECO_RESULTS)/6_1_fill.odb
-
-eco-gds:
-	$(ECO_ORFS) do-6_report do-gds
-	mkdir -p build/gds/$(ECO_VARIANT)
-	python3 scripts/gds_finish.py $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
-	python3 scripts/gds_density.py $(ECO_GDS) --report build/gds/$(ECO_VARIANT)/bluffton_chip.density.txt
-
-# Synthesis of release 1.1 at its commit, in a scratch worktree, against synthesis of rtl/ as it stands
-RELEASE_1_1 = d66fd47
-RELEASE_1_1_TREE = build/release_1_1
-
-release-1-1-synth-check: synth
-	rm -rf $(RELEASE_1_1_TREE)
-	git worktree prune
-	git worktree add --detach $(RELEASE_1_1_TREE)/source $(RELEASE_1_1)
-	mkdir -p $(RELEASE_1_1_TREE)/build
-	ln -sfn $(CURDIR)/$(RELEASE_1_1_TREE)/build $(RELEASE_1_1_TREE)/source/build
-	$(MAKE) -C $(RELEASE_1_1_TREE)/source synth
-	python3 scripts/netlist_same.py $(RELEASE_1_1_TREE)/build/flow/results/ihp-sg13g2/bluffton/base/1_2_yosys.v \
-	  $(RESULTS)/1_2_yosys.v
-	git worktree remove --force $(RELEASE_1_1_TREE)/source
-
-.PHONY: release-1-1-synth-check

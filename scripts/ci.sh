@@ -34,13 +34,11 @@ signoff_step() {
 mkdir -p build/ci
 
 step lock signoff lock
-step eco_source make eco-source
 step rtl_checks signoff_step build/ci/rtl.log run signoff/bluffton.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_rtl
-step rtl_checks_1_1 signoff_step build/ci/rtl_1_1.log run signoff/bluffton.toml -D release=1_1 --only design,bench -j 8 --out build/ci/signoff_rtl_1_1
 step sram_model make sram-compare-faults
 step flow_place make place
 step floorplan_check make floorplan-check
-step early_signoff signoff_step build/ci/early.log run signoff/bluffton.toml -D release=1_1 --early "$(make -s placed-odb)" -j 4 --out build/ci/signoff_early
+step early_signoff signoff_step build/ci/early.log run signoff/bluffton.toml --early "$(make -s placed-odb)" -j 4 --out build/ci/signoff_early
 
 echo
 for name in "${failures[@]}"; do

@@ -39,23 +39,21 @@ own_check() {
   fi
 }
 
-# Release 1.2 is the flow variant rev12: release 1.1's base layers with the ECO.
-results=build/flow/results/ihp-sg13g2/bluffton/rev12
+results=build/flow/results/ihp-sg13g2/bluffton/base
 
 # The functional and shift runs share the machine, eight and six jobs. SIGNOFF_ARGS=--record writes the figures
 # to runs/signoff.csv.
-signoff_variant bluffton-func -D release=1_2 -j 8 &
+signoff_variant bluffton-func -j 8 &
 func_job=$!
-signoff_variant bluffton-shift -D release=1_2 -D activity=shift -j 6 &
+signoff_variant bluffton-shift -D activity=shift -j 6 &
 shift_job=$!
 wait $func_job $shift_job
-signoff_variant bluffton-bist -D release=1_2 -D activity=bist --only power,ir -j 4
+signoff_variant bluffton-bist -D activity=bist --only power,ir -j 4
 
-# Own checks, on the release 1.2 netlist and database
+# Own checks
 own_check floorplan make floorplan-check
-own_check layout make layout-check FLOW_VARIANT=rev12 CHECK_SPEF=$results/6_final.spef
-own_check scan_shift python3 scripts/scan_sim.py --threads 4 --renamed $results/6_0_eco_registers.txt $results/6_final.v \
-  $results/1_2_yosys.v
+own_check layout make layout-check CHECK_SPEF=$results/6_final.spef
+own_check scan_shift python3 scripts/scan_sim.py --threads 4 $results/6_final.v $results/1_2_yosys.v
 own_check netlist_reset scripts/netlist_sim.sh reset $results/6_final.v
 own_check netlist_bist scripts/netlist_sim.sh bist $results/6_final.v
 

@@ -1,14 +1,17 @@
-include = ["signoff/bluffton.limits.toml", "signoff/activity_$activity.toml", "signoff/decks_$decks.toml",
-           "signoff/release_$release.toml"]
+include = ["signoff/bluffton.limits.toml", "signoff/activity_$activity.toml", "signoff/decks_$decks.toml"]
 name = "bluffton-$activity"
+design = "design.json"
 
 # Power variants: -D activity=shift or -D activity=bist
 # Deck variants: -D decks=extra runs the kit's extra DRC rules as well
-# Releases: -D release=1_1 judges release 1.1's layout against its own RTL
 [vars]
 activity = "func"
 decks = "release"
-release = "1_2"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/bluffton/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/bluffton/base/6_final.odb"
+gds = "build/gds/bluffton_chip.gds"
 
 # Modes
 [[mode]]
@@ -49,19 +52,19 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/sram_macro_model.sv"]
 
 # Port budgets beyond the specification's
-# In shift the tester changes inputs 45 ns into each 50 ns cycle, 7.5 ns after the group 3 pulse, within 2.5 ns, and
-# strobes outputs at 49 ns, 1 ns before the next group 0 pulse. In capture both happen 5 ns before a rising core_clk
-# edge.
+# In shift the tester changes inputs 45 ns into each 50 ns cycle, 7.5 ns after the group 3 pulse, they settle within
+# 2.5 ns, and it strobes outputs at 49 ns, 1 ns before the next group 0 pulse. In capture inputs change and outputs
+# are strobed 5 ns before a rising core_clk edge, and inputs settle within 2.5 ns.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [5.0, 7.5]
+input_ns = [7.5, 10.0]
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "*"
 modes = ["capture"]
-input_ns = [17.5, 20.0]
+input_ns = [20.0, 22.5]
 output_ns = [0.0, 5.0]
 
 # BIST results are levels that the tester reads after BIST has finished.
