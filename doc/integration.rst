@@ -123,7 +123,7 @@ Resets
      - everything
      - 100 ns, with ``core_clk`` and ``west_clk`` running
    * - event path
-     - ``CONTROL.EVENT_RESET`` set, or ``test_bist_en`` high
+     - ``CONTROL.EVENT_RESET`` set, ``test_bist_en`` high, or a BIST run
      - the event path and its counters, not the configuration
      - 4 core cycles
    * - link
@@ -131,11 +131,13 @@ Resets
      - ``west_rx`` and both sides of ``west_fifo``
      - 4 ``west_clk`` cycles
    * - SPI
-     - ``rst_n`` low or ``spi_cs_n`` high
+     - ``rst_n`` low or ``spi_cs_n`` high, and after the chip reset until ``core_clk`` has seen ``spi_cs_n`` high
      - the SPI shift logic
      - ``spi_cs_n`` falls at least half an SPI period before the first rising edge
 
 At power-up, start ``core_clk`` and ``west_clk``, hold ``rst_n`` low for at least 100 ns, and release it.
+Keep ``spi_cs_n`` high for at least one SPI period after ``rst_n`` rises. A transfer that the chip reset cuts
+is lost and writes nothing.
 Then write ``WINDOW`` and ``CROSSING_STEP`` if their defaults do not suit, and start the west traffic with
 a frame strobe. To restart the event path without losing the configuration, write ``CONTROL`` with
 ``EVENT_RESET`` set and then clear it. Two SPI writes are far longer than the 4 cycles needed, and the link
@@ -237,16 +239,18 @@ BIST runs in mode bist, which is func with ``test_bist_en`` high: ``core_clk`` a
 ``test_scan_en`` low.
 
 1. Reset the chip with ``rst_n`` as in normal operation. ``test_bist_done`` and ``test_bist_fail`` are low.
-2. Raise ``test_bist_en``. It is asynchronous and is synchronized on ``core_clk``. While it is high the event
-   path and the link are held in reset, and no March data reaches the east link.
+2. Raise ``test_bist_en``. It is asynchronous and is synchronized on ``core_clk``. While it is high, and
+   until the run has ended, the event path and the link are held in reset, and no March data reaches the east
+   link. A run always goes on to its end, and a rise of ``test_bist_en`` during a run starts no new run.
 3. ``mbist`` clears its results and runs March C- once over all eight SRAMs in parallel: up (w0),
    up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0), 10 operations on each of 512 words.
 4. ``test_bist_done`` rises. In ``netlist_bist`` it rose 5,131 core cycles (43.5 us) after ``test_bist_en``
    at the pad, both with and without a planted fault. The synchronizer can move this by a cycle.
 5. Read ``test_bist_fail`` with ``test_bist_done`` high. Both pins change at most once per run, and they are
    timed over two core periods to the pads.
-6. Lower ``test_bist_en``. The results hold until the next rising edge of ``test_bist_en`` or the chip
-   reset, and SPI can read them.
+6. Lower ``test_bist_en``. The results hold until the next rising edge of ``test_bist_en`` after the run or
+   the chip reset, and SPI can read them. If ``test_bist_en`` is lowered before ``test_bist_done`` rises, the
+   event path leaves reset a cycle after ``test_bist_done`` rises, with every column FIFO empty.
 
 A failure sets ``test_bist_fail``, ``STATUS`` bit 1 and the bit of the failing SRAM in ``BIST_FAIL``.
 Bit *k* of ``BIST_FAIL`` is the SRAM of column *k*

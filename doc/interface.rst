@@ -120,7 +120,7 @@ Registers
 ---------
 
 Addresses are 7 bits and registers 16 bits. Unlisted addresses read zero and
-ignore writes. RC marks a counter that any write clears.
+ignore writes. Bits not listed read zero and ignore writes. RC marks a counter that any write clears.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ ignore writes. RC marks a counter that any write clears.
      - ``HIT_COUNT``
      - RC
      - 0
-     - hit words decoded
+     - hit words decoded, not malformed ones (bit 24 set) or cut words; a hit later lost or refused counts
 
 Counters saturate at 0xFFFF. Counters are cleared by the chip reset and the
 event-path reset. ``CONTROL``, ``WINDOW`` and ``CROSSING_STEP`` are cleared only by
@@ -267,8 +267,15 @@ Where requests meet
    * - ``spi_cs_n`` rises in the middle of a transfer
      - The transfer is discarded; a finished write already passed to the core stands
    * - The chip reset in the middle of an SPI transfer
-     - The transfer is lost; the next one after ``rst_n`` rises works from its first bit
+     - The transfer is lost and writes nothing, whatever the master sends after ``rst_n`` rises. The next transfer
+       works from its first bit when ``spi_cs_n`` falls at least one SPI period after ``rst_n`` rises and after the
+       cut transfer ends
    * - An event-path reset while events are being sent
      - The word on the east pads stops at the next ``east_clk`` edge and ``east_frame`` and ``east_data`` go low; the receiver must drop the partial event
    * - ``test_bist_en`` rises during traffic
      - The event path and link are reset as above; after BIST the FIFOs are empty and no March data reaches the east link
+   * - ``test_bist_en`` falls before ``test_bist_done`` rises
+     - The run goes on to its end, with the event path and link in reset; they leave reset a cycle after
+       ``test_bist_done`` rises, with the FIFOs empty
+   * - ``test_bist_en`` rises again during a run
+     - No new run starts; a new run needs ``test_bist_en`` low after the run has ended, then a new rise

@@ -158,8 +158,8 @@ At full rate the link carries one word every four ``west_clk`` cycles (40 ns),
 which is 4.72 core cycles. ``word_decode`` reads one word in every core cycle in
 which ``west_fifo`` is not empty and never stalls, so the FIFO holds at most
 two or three words in operation. A word that finds the FIFO full is dropped.
-This can only happen while ``core_clk`` is stopped or runs below a quarter of
-its rate.
+This can only happen while ``core_clk`` is stopped or runs below 25 MHz, the
+word rate of the link.
 
 Crossing counter and expiry
 ---------------------------
@@ -172,7 +172,7 @@ moves by more than one crossing in a cycle:
 
 * ``newest_hit`` is the tag of the newest hit decoded, updated when
   ``d(tag, newest_hit) > 0``. The first hit after the event-path reset loads
-  both ``newest_hit`` and ``now``.
+  both ``newest_hit`` and ``now``, and from then on ``now`` is locked.
 * When ``d(newest_hit, now) > 0``, ``now`` steps up by one every cycle until it
   has caught up.
 * When no hit has been decoded for 64 cycles, ``now`` also runs freely: a 16-bit
@@ -192,11 +192,30 @@ tags are spaced. The free run covers long gaps with no hits at all.
 
 An entry with tag *t* is dropped in a cycle when either rule holds:
 
-* window rule: a trigger has been broadcast since the event-path reset, and
-  ``d(current_tag, t) > WINDOW``, where ``current_tag`` is the tag of the last
-  trigger broadcast to the column;
-* age rule: ``d(now, t) > 120``, except while the column serves a trigger whose
-  tag equals *t*.
+* window rule: the column's window is open and
+  ``d(now, t) - d(now, current_tag) > WINDOW``, where ``current_tag`` is the
+  tag of the last trigger broadcast to the column and the difference is taken
+  in nine bits, without wrap;
+* age rule: ``now`` is locked and ``d(now, t) > 120``, except while the column
+  serves a trigger whose tag equals *t*.
+
+Both rules measure tags from ``now``, so a hit more than 128 crossings ahead of
+``current_tag`` can never read as one behind it. A column opens its window when
+it takes a new head that is not stale while ``now`` is locked. It closes the
+window until the next new head as soon as ``d(now, current_tag) > 120`` or the
+head is marked stale. Because ``now`` moves by at most one crossing a cycle,
+the column always sees that distance pass the limit, and from then on the age
+rule covers every entry that the window could drop. A trigger left far behind
+by a gap in the triggers, or a head that waits in the queue, therefore drops no
+entry. For example, with ``WINDOW`` 8, a trigger of tag 0x10 served and a gap
+of 140 crossings to the next trigger, the window closes when ``now`` reaches
+0x89, and a hit of tag 0x9C (140 crossings after 0x10) waits for its own
+trigger.
+
+After the event-path reset ``now`` is unlocked: the window stays closed and the
+age rule is idle until the first hit has loaded ``now``. That hit reaches its
+region one cycle before the loaded ``now`` does, so it is never judged against
+the old value, whatever the free run had done before.
 
 Trigger tags must arrive in crossing order, and the trigger latency (``now``
 minus the trigger tag when the trigger is decoded) plus ``WINDOW`` must not
@@ -234,11 +253,21 @@ phase as done, and only then is the next one broadcast. The phase is compared
 rather than the number because two consecutive queue entries carry the same
 number when exactly 255 triggers were dropped between them.
 
+From one head's broadcast to the next takes 6 core cycles when no column has a
+hit for it: the centre and column stages of ``trig_bcast``, the column copy,
+the end marker, the queue's done-phase register and the pop. Each hit in the
+busiest column adds one cycle, since the token moves one hit a cycle. With no
+hits the queue therefore absorbs a sustained rate of one trigger every 6 core
+cycles (19.7 per microsecond at 118 MHz). Triggers at the full link rate, one
+every 4.72 core cycles, fill it by the difference: 100 such triggers with no
+hit lose 7 to a full queue while every FIFO is empty. Over longer runs the east
+link sets the limit, at 16 core cycles for an event with no hit.
+
 Each queue entry is marked stale, and stays stale, once ``d(now, tag) > 120``.
 The queue judges this from the current ``now``, while the regions see ``now``
-three cycles later through ``trig_bcast`` and the column copy register, so the
-stale bit of a trigger reaches a column no later than the age rule drops its
-hits there.
+and its lock three cycles later through ``trig_bcast`` and the column copy
+register, so the stale bit of a trigger reaches a column no later than the age
+rule drops its hits there.
 
 Column and token
 ----------------
@@ -294,7 +323,13 @@ East link and busy
 
 ``east_tx`` sends each word as four bytes, most significant first, one byte per
 ``east_clk`` period (16.948 ns), with ``east_frame`` high during the first byte.
-With no word to send, ``east_data`` and ``east_frame`` are low. Data and frame
+With no word to send, ``east_data`` and ``east_frame`` are low. While events
+wait, a word starts every four ``east_clk`` periods (8 core cycles), with no
+idle period between the words of an event or between events, which is 14.75
+words per microsecond, and an event with *n* hits takes (*n* + 2) x 8 core
+cycles. The one exception is a header formed from the queue head while every
+FIFO is empty: the hits or trailer behind it come from the columns, and up to
+two idle ``east_clk`` periods can follow the header. Data and frame
 are launched by ``east_clk_data`` a quarter period after the rising edge of
 the forwarded ``east_clk``, and the receiver samples them on the next rising
 edge of ``east_clk``. That leaves 5.2 ns of setup against the 7.5 ns output
@@ -341,13 +376,18 @@ with 16 data bits and is 24 clocks long. A read has one turnaround bit and then
 16 data bits, 25 clocks in all. ``spi_mosi`` is sampled on the rising edge of
 ``spi_sclk``. ``spi_miso`` changes on the rising edge that samples the master's
 previous bit, so the master samples each read bit one full period after it was
-launched, which leaves 55 ns against the 45 ns budget. ``spi_miso`` is low from
-the fall of ``spi_cs_n`` until the first data bit, and low while ``spi_cs_n``
-is high.
+launched, which leaves 55 ns against the 45 ns budget. ``spi_miso`` is low
+except while it carries read data.
 
 The SPI shift logic is reset while ``rst_n`` is low or ``spi_cs_n`` is high, so
 it leaves reset when ``spi_cs_n`` falls, at least half an SPI period before the
-first rising edge. The command and write data are held in registers that only
+first rising edge. After the chip reset it also stays in reset until
+``core_clk`` has sampled ``spi_cs_n`` high with ``rst_n`` high, so it leaves
+reset only at a fall of ``spi_cs_n`` that ends such a high level. A transfer
+that the chip reset cuts is therefore lost whole, whatever the master sends
+after ``rst_n`` rises, and no register is written. The next transfer works from
+its first bit when ``spi_cs_n`` falls at least one SPI period after ``rst_n``
+rises and after the cut transfer ends. The command and write data are held in registers that only
 the chip reset clears. A finished write or a read address is passed to the core
 by a toggle with held data, synchronized on ``core_clk``. The core answers a
 read within 6 core cycles (51 ns), and the SPI side takes the held read data at
@@ -398,7 +438,7 @@ Clocks
      - Period
    * - ``core_clk``
      - pad
-     - 8.474 ns in func and bist, 25 ns in shift and capture
+     - 8.474 ns in func and bist, 25 ns in shift and capture; event building needs more than 40 MHz
    * - ``west_clk``
      - pad, forwarded with the west data
      - 10 ns
@@ -417,6 +457,14 @@ Clocks
    * - ``shift_clk0`` to ``shift_clk3``
      - clock gates on ``core_clk`` (groups 0 and 2) and its inverse (1 and 3)
      - 50 ns, 12.5 ns pulses at 0, 12.5, 25 and 37.5 ns
+
+``now`` takes at most one step a core cycle, so it follows the 40 MHz crossings
+only while ``core_clk`` runs above 40 MHz. At a ``core_clk`` of *f*,
+``CROSSING_STEP`` must be 65536 x 40 MHz / *f*, which fits in 16 bits down to
+40 MHz. Near that limit ``now`` closes a lag very slowly (at *f* - 40 MHz
+crossings per microsecond), and a read over SPI at 10 MHz needs the core's
+answer within one SPI period, six core cycles, which holds above 60 MHz, so a
+slower ``core_clk`` needs a slower ``spi_sclk``.
 
 The clock hub at the core centre holds four group muxes. Group *g* drives
 quadrant tree *g*. In func, bist and capture every group takes ``core_clk``. In
@@ -456,11 +504,11 @@ Resets
      - ``west_rx`` and both sides of ``west_fifo``
      - 4 ``west_clk`` cycles, which any SPI write sequence exceeds
    * - event path
-     - ``CONTROL.EVENT_RESET``, or ``test_bist_en`` high (synchronized)
+     - ``CONTROL.EVENT_RESET``, ``test_bist_en`` high (synchronized), or a BIST run
      - the event path, its counters and ``BUSY_SEEN``, not the configuration
      - 4 core cycles, which any SPI write sequence exceeds
    * - SPI
-     - ``rst_n`` low or ``spi_cs_n`` high, asynchronous
+     - ``rst_n`` low or ``spi_cs_n`` high, asynchronous, and after the chip reset until ``core_clk`` has seen ``spi_cs_n`` high
      - the SPI shift logic
      - half an SPI period before the first rising edge
 
@@ -571,7 +619,15 @@ up (r0). That is 10 operations a word, 5,120 cycles plus a few cycles of set-up.
 ``BIST_FAIL`` keeps a bit per SRAM. Both pins are driven by port registers next
 to their pads, one cycle behind ``mbist``, and change at most once per run, so
 the constraints give them two core periods to the pins. The results hold until the next run or the
-chip reset. The event path is held in reset while ``test_bist_en`` is high.
+chip reset.
+
+The event path and the link are held in reset while ``test_bist_en`` is high
+and until the run has ended, and ``STATUS[3]`` (event path in reset) reads 1
+for that long. A run always goes on to its end. If ``test_bist_en`` falls early, the
+event path leaves reset a cycle after ``test_bist_done`` rises, with every
+column FIFO empty, so no March data reaches the east link. A rise of
+``test_bist_en`` during a run starts no new run. The next run needs
+``test_bist_en`` low after the end of the run and then a new rise.
 
 Floorplan
 ---------

@@ -737,3 +737,20 @@ The scripts of release 1.2 were each run once on a bad input:
    * - ``scripts/eco_picture.py``
      - the two GDS files differ on Metal1 to Metal5 or Via1 to Via4
      - release 1.1's GDS against itself (exit 1)
+
+Known weaknesses
+----------------
+
+These were found by reading the RTL and by short simulations of the core
+outside the bench, and no test covers them.
+
+* The builder hands a word to ``east_tx`` on a ``core_clk`` edge that can also
+  be an ``east_clk_div`` edge. In the timed layout ``east_tx`` takes the old
+  value on that edge, as a same-edge transfer, and starts the word one
+  ``east_clk`` period later. The RTL and both netlist simulations run without
+  delays and start it on the same edge, so the bench's trigger latency and the
+  start of a first event can read up to two core cycles early. With a 0.1 ns
+  delay on the builder's register in a copy of the RTL, the latency of a short
+  run moved from 7.2 to 9.1 core cycles to 8.3 to 10.0.
+* A west word that finds ``west_fifo`` full is dropped and no counter records
+  it. This needs a ``core_clk`` below 25 MHz.
