@@ -81,8 +81,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks west_clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 # Read data to the SPI side, bounded alike
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
-# spi_cs_n also passes a synchronizer on core_clk, which arms the shift logic after the chip reset. Its input delay
-# counts 45 ns from the falling spi_sclk edge, so the synchronizer's bound is 8 ns beyond that delay.
+# spi_cs_n also clears the SPI cut flag on core_clk, whose release it bounds like a crossing. Its input delay counts
+# 45 ns from the falling spi_sclk edge, so the bound is 8 ns beyond that delay.
 set_max_delay 53.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 # No hold check from spi_sclk to core_clk
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]

@@ -239,30 +239,24 @@ module clock_reset (
   assign west_rst_n = scan_mode ? rst_n : west_rst_sync_n;
 
   // SPI resets: shift logic also while spi_cs_n is high, held registers by the chip reset only
-  // After the chip reset the shift logic stays in reset until core_clk has
-  // seen spi_cs_n high, so a transfer that the reset cut is lost whole and the
-  // next one starts at its first bit. The arm flop can only rise within three
-  // core cycles of a sample of spi_cs_n high, well before the first rising
-  // spi_sclk edge, which comes half an SPI period after spi_cs_n falls.
-  logic spi_select_idle;
-  logic spi_armed;
+  // A transfer that the chip reset cuts must be lost whole, so the cut flag is
+  // set at any core_clk edge that sees rst_n low while spi_cs_n is low, and
+  // spi_cs_n high clears it. The shift logic then waits for the next fall of
+  // spi_cs_n. A transfer that starts right after rst_n rises is not cut.
+  logic spi_cut_rst_n;
+  logic spi_cut;
 
-  sync_2ff u_sync_spi_select (
-    .clk(core_clk),
-    .rst_n(core_rst_n),
-    .data_in(spi_cs_n),
-    .data_out(spi_select_idle)
-  );
+  assign spi_cut_rst_n = scan_mode ? rst_n : !spi_cs_n;
 
-  always_ff @(posedge clk_group[0] or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      spi_armed <= 1'b0;
-    end else if (spi_select_idle) begin
-      spi_armed <= 1'b1;
+  always_ff @(posedge clk_group[0] or negedge spi_cut_rst_n) begin
+    if (!spi_cut_rst_n) begin
+      spi_cut <= 1'b0;
+    end else begin
+      spi_cut <= spi_cut | !rst_n;
     end
   end
 
-  assign spi_shift_rst_n = scan_mode ? rst_n : (rst_n & !spi_cs_n & spi_armed);
+  assign spi_shift_rst_n = scan_mode ? rst_n : (rst_n & !spi_cs_n & !spi_cut);
   assign spi_hold_rst_n = rst_n;
 
   // Status
