@@ -131,13 +131,13 @@ Resets
      - ``west_rx`` and both sides of ``west_fifo``
      - 4 ``west_clk`` cycles
    * - SPI
-     - ``rst_n`` low or ``spi_cs_n`` high, and after the chip reset until ``core_clk`` has seen ``spi_cs_n`` high
+     - ``rst_n`` low or ``spi_cs_n`` high, and a transfer cut by the chip reset until ``spi_cs_n`` rises
      - the SPI shift logic
      - ``spi_cs_n`` falls at least half an SPI period before the first rising edge
 
 At power-up, start ``core_clk`` and ``west_clk``, hold ``rst_n`` low for at least 100 ns, and release it.
-Keep ``spi_cs_n`` high for at least one SPI period after ``rst_n`` rises. A transfer that the chip reset cuts
-is lost and writes nothing.
+A transfer that the chip reset cuts is lost and writes nothing, and the next one after ``spi_cs_n`` has risen
+works.
 Then write ``WINDOW`` and ``CROSSING_STEP`` if their defaults do not suit, and start the west traffic with
 a frame strobe. To restart the event path without losing the configuration, write ``CONTROL`` with
 ``EVENT_RESET`` set and then clear it. Two SPI writes are far longer than the 4 cycles needed, and the link

@@ -267,9 +267,8 @@ Where requests meet
    * - ``spi_cs_n`` rises in the middle of a transfer
      - The transfer is discarded; a finished write already passed to the core stands
    * - The chip reset in the middle of an SPI transfer
-     - The transfer is lost and writes nothing, whatever the master sends after ``rst_n`` rises. The next transfer
-       works from its first bit when ``spi_cs_n`` falls at least one SPI period after ``rst_n`` rises and after the
-       cut transfer ends
+     - The transfer is lost and writes nothing, whatever the master sends after ``rst_n`` rises. The next one, after
+       ``spi_cs_n`` has risen, works from its first bit
    * - An event-path reset while events are being sent
      - The word on the east pads stops at the next ``east_clk`` edge and ``east_frame`` and ``east_data`` go low; the receiver must drop the partial event
    * - ``test_bist_en`` rises during traffic

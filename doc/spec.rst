@@ -381,13 +381,13 @@ except while it carries read data.
 
 The SPI shift logic is reset while ``rst_n`` is low or ``spi_cs_n`` is high, so
 it leaves reset when ``spi_cs_n`` falls, at least half an SPI period before the
-first rising edge. After the chip reset it also stays in reset until
-``core_clk`` has sampled ``spi_cs_n`` high with ``rst_n`` high, so it leaves
-reset only at a fall of ``spi_cs_n`` that ends such a high level. A transfer
-that the chip reset cuts is therefore lost whole, whatever the master sends
-after ``rst_n`` rises, and no register is written. The next transfer works from
-its first bit when ``spi_cs_n`` falls at least one SPI period after ``rst_n``
-rises and after the cut transfer ends. The command and write data are held in registers that only
+first rising edge. A ``core_clk`` edge that sees ``rst_n`` low while
+``spi_cs_n`` is low sets a cut flag, which holds the shift logic in reset until
+``spi_cs_n`` rises. A transfer that the chip reset cuts is therefore lost
+whole, whatever the master sends after ``rst_n`` rises, and no register is
+written. The shift logic leaves reset again only at the next fall of
+``spi_cs_n``, and that transfer works from its first bit, as does one that
+starts right after ``rst_n`` rises. The command and write data are held in registers that only
 the chip reset clears. A finished write or a read address is passed to the core
 by a toggle with held data, synchronized on ``core_clk``. The core answers a
 read within 6 core cycles (51 ns), and the SPI side takes the held read data at
@@ -508,7 +508,7 @@ Resets
      - the event path, its counters and ``BUSY_SEEN``, not the configuration
      - 4 core cycles, which any SPI write sequence exceeds
    * - SPI
-     - ``rst_n`` low or ``spi_cs_n`` high, asynchronous, and after the chip reset until ``core_clk`` has seen ``spi_cs_n`` high
+     - ``rst_n`` low or ``spi_cs_n`` high, asynchronous, and a transfer cut by the chip reset until ``spi_cs_n`` rises
      - the SPI shift logic
      - half an SPI period before the first rising edge
 
