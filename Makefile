@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-# Every stage of the layout runs at eight threads, since the tools repeat a result exactly only at a fixed count.
-NUM_CORES = 8
+# Every stage of the layout runs at twelve threads, since the tools repeat a result exactly only at a fixed count.
+NUM_CORES = 12
 FLOW_VARIANT ?= base
 BUILD = $(CURDIR)/build/flow
 RESULTS = $(BUILD)/results/ihp-sg13g2/bluffton/$(FLOW_VARIANT)

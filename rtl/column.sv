@@ -72,6 +72,8 @@ module column #(
   assign phase_differs_copy = trigger_phase != copy_phase;
 
   // Window state
+  // copy_phase resets to the done phase's reset value, so the first head after
+  // reset counts as new.
   // The window opens with each new head that is not stale, and closes until
   // the next head once now has passed the current tag by more than the age
   // limit. now steps one crossing a cycle at most, so the distance cannot skip
@@ -90,7 +92,7 @@ module column #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_number <= '0;
-      copy_phase <= 1'b0;
+      copy_phase <= 1'b1;
       copy_tag <= '0;
       copy_stale <= 1'b0;
       copy_now_tag <= '0;
