@@ -235,6 +235,19 @@ the hit is dropped and counted in ``HIT_LOST_COUNT``, even when an entry is
 freed in the same cycle. Every entry has its own clock gate, which opens only
 in the cycle in which the entry is written.
 
+The rated occupancy is 0.19 hits per region per microsecond (6.1 hits per
+microsecond over the 32 regions), with each hit's region drawn at random and
+the west link at its full word rate. It assumes evenly spaced 1 MHz triggers,
+a trigger latency of 12 crossings, ``WINDOW`` 8 and 40 MHz crossings. An entry
+then leaves when it is read out, or when the first trigger more than
+``WINDOW`` crossings ahead of it is broadcast, 21 to 60 crossings after it was
+stored. With ``LB_DEPTH`` 4 a region drops 5.2 in 100,000 hits at this rate, so
+the testbench's 30 us workload run expects fewer than 0.01 lost hits, which is
+the criterion of the rating. By the same criterion ``LB_DEPTH`` 3 and 5 would
+be rated at 0.089 and 0.33. Random triggers at the same mean rate lose about
+ten times as many hits, and would be rated at about 0.12. The figures come from
+``scripts/occupancy_model.py``.
+
 Trigger queue and broadcast
 ---------------------------
 

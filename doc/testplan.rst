@@ -56,11 +56,13 @@ run ``spi+busy_seen``.
      - Covers
    * - ``workload``
      - 30 us at full west rate, one trigger every 1,000 ns with a latency of
-       12 crossings, hits spread evenly over the 32 regions with tags of a
-       40 MHz crossing counter, ``WINDOW`` 8
+       12 crossings, ``WINDOW`` 8, hits at the rated occupancy of 0.19 per
+       region and microsecond (``+occupancy`` sets another) to random
+       columns and regions, with tags of a 40 MHz crossing counter, and
+       malformed words in the other slots
      - every event against the model, all counters, ``FIGURE words_per_kcycle``
        (at least 211) and ``FIGURE hits_lost`` (0); activity for power
-     - throughput requirement
+     - throughput requirement, hits lost at rated occupancy
    * - ``latency``
      - 16 single triggers into empty queues at varying west phases
      - ``FIGURE trigger_latency_cycles``, from the ``west_clk`` edge of the last
@@ -94,6 +96,16 @@ run ``spi+busy_seen``.
        service (H + 37, H + 43); B, passed while it waits behind A1 and A2, is
        empty with every column flagged, and its hits appear in no event
      - DR-1, DR-18, DR-19, DR-22, stale triggers in the queue and in service
+   * - ``first_hit``
+     - Runs after ``expiry`` in the run ``expiry+first_hit``. With the free run
+       off, for each of the 256 tags, an event-path reset, one hit in region 1
+       of column 3 and a trigger with its tag. Then ten cases with the default
+       ``CROSSING_STEP``, in which ``now`` runs freely for 0.4 to 6.7 us after
+       the reset and the first hit lies 122 to 126 crossings behind it. The
+       bench takes ``now`` from the model, which is right to about a crossing.
+     - every event holds its hit, word for word, with no truncation flag and
+       no refused hit, and ``HIT_LOST_COUNT`` reads 0 after each
+     - first hit after a reset, locked ``now``
    * - ``spi``
      - register access in the first core cycle after the chip reset and 100 ns
        after every ``spi_cs_n`` rise, transfers cut by ``spi_cs_n`` and by the
@@ -151,6 +163,25 @@ run ``spi+busy_seen``.
        head flagged in the filling column only), and an event for the first
        trigger after the drain, whose number repeats the last accepted one
      - DR-8, DR-19, DR-21
+   * - ``window_wrap``
+     - Runs after ``queue_full`` in the run ``queue_full+window_wrap``, with
+       ``WINDOW`` 8. For each gap *G* from 120 to 255, after an event-path
+       reset, a hit and a trigger of tag *t0*, hits two crossings apart up to
+       *t0* + *G* - 2 with each region in turn, then a hit and a trigger of tag
+       *t0* + *G*. Then, for *G* of 100, 140, 180 and 230, with ``east_busy``
+       held and the free run off, batches of 16 hits in column 7 and a trigger
+       with their tag, one crossing apart, until ``QUEUE`` shows a trigger
+       waiting for column 7's FIFO (32 batches). Hits in columns 0 to 6 take
+       ``now`` to *G* - 2 crossings past the held head's tag, three hits and a
+       trigger *G* crossings past it follow, and ``east_busy`` falls.
+     - both events of every gap and the three hits after the held head, word
+       for word and without flags, ``QUEUE`` with one trigger outstanding,
+       counters, and every event against the model, in which a column's
+       window opens with a head that is not stale and closes at the next head
+       or once ``now`` is 120 crossings past it, with either outcome allowed
+       within the margins of the age rule
+     - window rule measured from ``now``, window closed after a long gap and
+       behind a held head
    * - ``late_hits``
      - a trigger queued behind one with many hits, followed in the stream by
        hits with its tag
@@ -193,12 +224,42 @@ run ``spi+busy_seen``.
        sent while a reset holds the link never appear; east outputs low in
        reset; counters after the link resets and after the last reset
      - DR-6, DR-20, reset requirement
+   * - ``spi_reset``
+     - Runs after ``resets`` in the run ``resets+spi_reset``. A read of
+       ``CONTROL`` with ``spi_mosi`` low after the command, a read of ``ID``
+       with ``spi_mosi`` high after it, and a write of 0x0103 to ``WINDOW``,
+       whose upper data byte would write ``CONTROL`` if it were taken as a
+       command. In each, ``rst_n`` is low for 100 ns from 50 ns before rising
+       edge *k*, for every *k* (74 cases). The master gives every clock and
+       then keeps ``spi_cs_n`` high for one SPI period.
+     - ``ID``, ``CONTROL``, ``WINDOW`` and ``CROSSING_STEP`` at their reset
+       values in the first reads, all 16 registers at the first and last
+       clock, then a write of ``WINDOW`` and its read-back; outputs low in the
+       reset
+     - chip reset in an SPI transfer
    * - ``shift``
      - ``test_mode`` and ``test_scan_en`` under the tester protocol, 4 us of
        shift at 25 ns with random scan inputs on ``west_data``, then reset to
        func mode
      - the chip works again after the shift (ID, events, counters)
      - DR-5 protocol
+   * - ``bist_abort``
+     - Runs after ``shift`` in the run ``shift+bist_abort``. From a chip reset
+       each time, ``test_bist_en`` high for 1, 5, 186, 1,447, 3,000, 4,990
+       and 5,125 core cycles, ``STATUS`` read until bit 3 is 0, then 24 hits of
+       tag 0x4B (three in each column) and 21 triggers with that tag. Then
+       ``test_bist_en`` low after 1,000 cycles, high again after 2,000 until
+       the run has ended, low, and high once more for a second run.
+     - ``STATUS[3]`` reads 1 until ``test_bist_done`` has risen (a read is
+       taken within 7 core cycles of its 8th SPI edge and the pin follows the
+       end of the run within 3 more), the run ends 5,100 to 5,160 cycles after
+       the rise, east outputs stay low until then, and the east link then
+       carries exactly events 0 to 20, the first with the 24 hits and the
+       others empty, with ``test_bist_done`` high and ``test_bist_fail`` low.
+       A rise during a run starts none (``test_bist_done`` stays high,
+       ``STATUS`` 0x0019), and the later rise starts a run (``STATUS`` 0x001C)
+       that passes.
+     - BIST run held to its end
    * - ``shift_load``
      - the tester protocol from power-up with ``core_clk`` at 25 ns
        throughout (the bench's func period is not used), 2,600 shift cycles
@@ -214,6 +275,22 @@ run ``spi+busy_seen``.
        shift cycle; activity for shift power between ``FIGURE shift_from_ns``
        and ``shift_to_ns``
      - DR-5 protocol, scan-out multiplexers, group clock order
+
+In ``workload`` a slot without a trigger carries a hit with a chance of 0.253,
+which gives 0.19 hits per region and microsecond, and the hit's column and
+region are drawn at random. The other slots carry malformed words (type ``11``)
+rather than idle words, because the chip counts them in ``MALFORMED_COUNT``
+and ignores idle words. The throughput figure is the sum of ``HIT_COUNT``,
+``TRIGGER_COUNT`` and ``MALFORMED_COUNT`` over the time the 750 words took,
+so every word of the run is counted by the chip itself. ``hits_lost`` is
+``HIT_LOST_COUNT``, read over SPI at the end of the run, plus every hit that
+the model finds missing from its event. A read that does not complete fails
+the run and prints no figure, and the counter is also compared with the
+model's prediction, as every counter is. The rated occupancy and its loss
+figures come from ``scripts/occupancy_model.py``. At ``+occupancy=0.75``,
+where every slot without a trigger carries a hit, the run with seed 1 loses
+16 hits (the model allows 11 to 20), and the occupancy model expects 5.4 on
+average for such a run.
 
 The stale cases after the sweep of ``expiry`` are checked exactly, word for
 word, as the specification fixes them: a trigger that the queue marks stale
@@ -231,9 +308,8 @@ late as H + 48, behind A2's service. The chosen cases stand at least four
 cycles off those edges. The model's range checks run on these events as on
 every other.
 
-The twelve runs took 6.0 s together on the RTL in the last sign-off run
-(Verilator, on a loaded machine), against the 40 s that the bench is given.
-``spi+busy_seen`` took 2.2 s of it, where ``spi`` alone had taken 0.5 s.
+``spi+busy_seen`` takes about 2.2 s of the bench's time, where ``spi`` alone
+took 0.5 s.
 
 BUSY_SEEN
 ---------
@@ -531,6 +607,43 @@ failed as listed. The unchanged design passes all of them.
      - ``fifo_full``
      - ``HIT_REFUSED_COUNT 128 with every FIFO four words short of full,
        expected 112`` and ``event 1: 0 hits, expected two in each column``
+
+The tests ``first_hit``, ``window_wrap``, ``bist_abort`` and ``spi_reset``
+check the locked ``now``, the column's window state, the BIST run held to its
+end and the SPI cut flag. Each was run once on the RTL from before those rules
+and failed as listed. The present RTL passes all four. With them the twelve
+runs took 23.8 s together on the RTL, against the 40 s that the bench is
+given. ``first_hit`` takes about 7 s of that and ``window_wrap`` about 5 s,
+most of it in the SPI writes of their event-path resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - Failure on the earlier RTL
+   * - ``first_hit``
+     - the hits of tags 129 to 135 and all ten free-run hits are missing
+       (``first hit of tag 131 with the free run off: event 0 holds 0 hits,
+       expected these 1``, and from the model ``event 0 (tag 129) column 3
+       misses 1 hits without the truncation flag``)
+   * - ``window_wrap``
+     - the hit of tag *t0* + *G* is missing for every *G* from 129 to 247, and
+       the three hits after the held head for *G* of 140, 180 and 230
+       (``trigger 140 crossings after a held head: event 32 holds 0 hits,
+       expected these 3``)
+   * - ``bist_abort``
+     - ``STATUS 0004, event path out of reset before test_bist_done rose`` for
+       every length up to 4,990 cycles (the first read after 5,125 cycles comes
+       after the end of the run), the traffic sent during the run is lost
+       (``25 east words after BIST, expected these 66``), and March data leaves
+       on the east link (``event with trailer ffffff00 matches no trigger
+       sent``)
+   * - ``spi_reset``
+     - the bits after the reset are taken as a new transfer that writes a
+       register (``register 02 after rst_n at clock 1 of a read of 01 reads
+       0000, expected 0008`` and ``register 01 after rst_n at clock 1 of a read
+       of 00 reads 0003, expected 0000``)
 
 Mutants
 -------

@@ -124,6 +124,20 @@ modes = ["func", "bist"]
 reason = "The SPI registers take the chip reset unsynchronized. spi_sclk runs only during transfers, a transfer that the chip reset cuts is lost (interface description, Where requests meet), and spi_cs_n resets the shift logic again at least one SPI period before the next transfer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "spi_cs_n"]
+to = ["u_core.u_clock_reset.spi_cut"]
+modes = ["func", "bist"]
+reason = "The SPI cut flag takes rst_n as data and spi_cs_n as its clear. It can only rise while rst_n is low and spi_cs_n is low, when the transfer is lost anyway, and the clear releases at a fall of spi_cs_n, which changes nothing while rst_n is high and the flag is low"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.spi_cut"]
+to = ["u_core.u_spi_slave.*", "spi_miso_core"]
+modes = ["func", "bist"]
+reason = "The cut flag reaches the SPI shift logic's reset. It rises only while rst_n is low and falls only while spi_cs_n is high, and both hold the shift logic in reset by themselves"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]

@@ -72,6 +72,7 @@ package bluffton_model_pkg;
     int resolved;
     int window;
     int trig_tag_u;
+    bit locked;
     real dec_min;
     real dec_max;
     real bc_min;
@@ -107,6 +108,7 @@ package bluffton_model_pkg;
     int idle;
     int phase;
     bit hit_seen;
+    bit locked;
     real reach[int];
 
     // builder pop order, with the time each entry has surely left its FIFO
@@ -135,6 +137,8 @@ package bluffton_model_pkg;
     int chip_hold = -1;
     int event_hold = -1;
     int bist_hold = -1;
+    bit bist_level;
+    bit bist_run;
 
     function new(real core_period);
       period = core_period;
@@ -184,6 +188,7 @@ package bluffton_model_pkg;
       idle = 0;
       phase = 0;
       hit_seen = 0;
+      locked = 0;
       reach.delete();
       reach[0] = t;
     endfunction
@@ -282,8 +287,10 @@ package bluffton_model_pkg;
           newest_u = newest_u + dist8(w.tag, newest_u);
         idle = 0;
         cnt_max[15]++;
-        if (sent == SENT_SURE)
+        if (sent == SENT_SURE) begin
           cnt_min[15]++;
+          locked = 1;
+        end
       end
       w.tag_u = now_u + dist8(w.tag, now_u);
       stream.push_back(w);
@@ -303,6 +310,7 @@ package bluffton_model_pkg;
       w.number = next_number;
       next_number = (next_number + 1) & 255;
       w.window = window;
+      w.locked = locked;
       advance(t_last + dec_nom);
       w.trig_tag_u = now_u + dist8(w.tag, now_u);
       w.dec_min = t_last + dec_lo;
@@ -368,6 +376,9 @@ package bluffton_model_pkg;
     endfunction
 
     // window in which an entry leaves its region, not counting a trigger still to be served
+    // The window rule compares unwrapped tags, since d(now, t) - d(now, c) is c - t for any entry the age rule has
+    // kept. A column's window opens when it takes a trigger that is not stale, with now locked to a hit, and closes
+    // at the next trigger or once now has passed the trigger's tag by the age limit, whichever comes first.
     function void death_window(word_rec h, output real lo, output real hi);
       real a_lo;
       real a_hi;
@@ -384,11 +395,13 @@ package bluffton_model_pkg;
       for (int j = 0; j < trig_list.size(); j++) begin
         word_rec t;
         word_rec nxt;
+        real c_lo;
+        real c_hi;
         bit sure;
         t = trig_list[j];
         if (!trigger_live(t)) continue;
         if (t.dec_min > h.store_max + 1000.0 * period && t.index > h.index) break;
-        if (dist8(t.tag, h.tag) <= t.window) continue;
+        if (t.trig_tag_u - h.tag_u <= t.window) continue;
         nxt = null;
         for (int k = j + 1; k < trig_list.size(); k++)
           if (trigger_live(trig_list[k])) begin
@@ -396,8 +409,16 @@ package bluffton_model_pkg;
             break;
           end
         if (nxt != null && bc_upper(nxt) < h.store_min) continue;
+
+        // closed, or stale when taken
+        pass_window(t.trig_tag_u + AGE_LIMIT + 1, c_lo, c_hi);
+        c_lo -= 4.0 * period;
+        c_hi += 4.0 * period;
+        if (c_hi < rmax(h.store_min, bc_lower(t))) continue;
+
         lo = rmin(lo, rmax(h.store_min, bc_lower(t)));
-        sure = t.drop == 0 && (bc_lower(t) >= h.store_max || (bc_upper(t) <= h.store_min && (nxt == null || bc_lower(nxt) >= h.store_max)));
+        sure = t.drop == 0 && t.locked && c_lo > rmax(h.store_max, bc_upper(t)) + 2.0 * period &&
+               (bc_lower(t) >= h.store_max || (bc_upper(t) <= h.store_min && (nxt == null || bc_lower(nxt) >= h.store_max)));
         if (sure) hi = rmin(hi, rmax(h.store_max, bc_upper(t)) + 2.0 * period);
       end
     endfunction
@@ -891,8 +912,10 @@ package bluffton_model_pkg;
       return -1;
     endfunction
 
-    // rst_n clears CONTROL, so an event-path reset written there ends with it
+    // rst_n clears CONTROL, so an event-path reset written there ends with it, and it stops a BIST run
     function void chip_reset_fall(real t);
+      bist_run = 0;
+      if (!bist_level) bist_hold = hold_end(bist_hold, t, t);
       if (chip_hold >= 0) return;
       event_hold = hold_end(event_hold, t, t);
       chip_hold = hold_start(t, t + 0.5);
@@ -902,9 +925,19 @@ package bluffton_model_pkg;
       chip_hold = hold_end(chip_hold, t, t + 3.0 * period);
     endfunction
 
+    // A rise starts a run unless one is under way, and the event path stays in reset until the run has ended,
+    // however early test_bist_en falls
     function void bist_enable(real t, bit level);
+      bist_level = level;
       if (level && bist_hold < 0) bist_hold = hold_start(t, t + 8.0 * period);
-      if (!level) bist_hold = hold_end(bist_hold, t, t + 8.0 * period);
+      if (level) bist_run = 1;
+      if (!level && !bist_run) bist_hold = hold_end(bist_hold, t, t + 8.0 * period);
+    endfunction
+
+    // test_bist_done rose, one port register behind the end of the run
+    function void bist_finished(real t);
+      bist_run = 0;
+      if (!bist_level) bist_hold = hold_end(bist_hold, t - 3.0 * period, t + 8.0 * period);
     endfunction
 
     function void register_write(int address, int data, real t24);

@@ -618,7 +618,8 @@ module bluffton_tb;
     mon_on = 1'b1;
   endtask
 
-  // traffic shape of the workload: region i of every 32 hits, triggers with a latency in crossings
+  // traffic shape: triggers with a latency in crossings, hits to region i of every 32 in turn, or hits to random
+  // regions in a share of the other slots with malformed words in the rest
   int hit_region_next = 0;
   bit traffic_on = 1'b0;
   bit traffic_triggers = 1'b1;
@@ -627,18 +628,27 @@ module bluffton_tb;
   int traffic_tag_offset = 0;
   int traffic_triggers_sent = 0;
   int traffic_numbers[$];
+  bit traffic_random_regions = 1'b0;
+  real traffic_hit_chance = 1.0;
+
+  // rated occupancy of LB_DEPTH 4, hits per region per us
+  localparam real RATED_OCCUPANCY = 0.19;
 
   task automatic traffic_slot(int slot);
     int tag;
     int number;
+    tag = crossing() + traffic_tag_offset;
     if (traffic_triggers && slot % traffic_trigger_every == traffic_trigger_every - 1 && crossing() >= traffic_latency + 4) begin
       send_trigger(crossing() - traffic_latency, number);
       traffic_triggers_sent++;
       traffic_numbers.push_back(number);
-    end else begin
-      tag = crossing() + traffic_tag_offset;
+    end else if (!traffic_random_regions) begin
       send_hit(hit_region_next % 8, (hit_region_next / 8) % 4, tag);
       hit_region_next = (hit_region_next + 1) % 32;
+    end else if ($urandom % 1000000 < traffic_hit_chance * 1000000.0) begin
+      send_hit($urandom % 8, $urandom % 4, tag);
+    end else begin
+      send_malformed(0, tag);
     end
   endtask
 
@@ -661,10 +671,27 @@ module bluffton_tb;
     int accepted;
     int hits;
     int triggers;
+    int malformed;
+    int lost;
     int slots;
+    real occupancy;
+    real slot_us;
     real window_ns;
     real words_per_kcycle;
     int first_word;
+
+    // hit share of the slots without a trigger
+    occupancy = RATED_OCCUPANCY;
+    void'($value$plusargs("occupancy=%f", occupancy));
+    slot_us = 8.0 * WEST_HALF / 1000.0;
+    traffic_hit_chance = 32.0 * occupancy * slot_us * traffic_trigger_every / (traffic_trigger_every - 1);
+    if (!(occupancy > 0.0) || traffic_hit_chance > 1.0) begin
+      fail($sformatf("occupancy %0.3f hits per region per us is outside 0 to %0.3f", occupancy,
+                     (traffic_trigger_every - 1) / (32.0 * slot_us * traffic_trigger_every)));
+      return;
+    end
+    traffic_random_regions = 1'b1;
+
     power_up();
     #(200);
     slots = 750;
@@ -674,17 +701,31 @@ module bluffton_tb;
     west_idle(2);
     wait_drain(400.0, 20000.0);
     model.settle($realtime);
+    traffic_random_regions = 1'b0;
+    traffic_hit_chance = 1.0;
+
+    // The malformed words fill the slots without a hit because the chip counts them and ignores idle words, so
+    // every word of the window is counted.
     spi_read(REG_HIT_COUNT, hits);
     spi_read(REG_TRIGGER_COUNT, triggers);
-    accepted = hits + triggers;
+    spi_read(REG_MALFORMED_COUNT, malformed);
+    spi_read(REG_HIT_LOST_COUNT, lost);
+    if (hits < 0 || triggers < 0 || malformed < 0 || lost < 0)
+      fail($sformatf("a counter read did not complete (HIT_COUNT %0d, TRIGGER_COUNT %0d, MALFORMED_COUNT %0d, HIT_LOST_COUNT %0d)",
+                     hits, triggers, malformed, lost));
+    accepted = hits + triggers + malformed;
     if (accepted > west_words - first_word) accepted = west_words - first_word;
     words_per_kcycle = accepted * 1000.0 * period / window_ns;
     check_all_counters();
     if (model.events_checked != traffic_triggers_sent)
       fail($sformatf("%0d events checked for %0d triggers", model.events_checked, traffic_triggers_sent));
     $display("workload: %0d words in %0.1f ns, %0d accepted, %0d events, %0d hits in events", west_words - first_word, window_ns, accepted, model.events_checked, model.hits_checked);
+    $display("workload: %0.3f hits per region per us, %0d hits, %0d malformed, HIT_LOST_COUNT %0d (model %0d to %0d), %0d hits missing from events",
+             occupancy, hits, malformed, lost, model.cnt_min[REG_HIT_LOST_COUNT], model.cnt_max[REG_HIT_LOST_COUNT], model.must_missing);
     $display("FIGURE words_per_kcycle %0.2f", words_per_kcycle);
-    $display("FIGURE hits_lost %0d", model.must_missing);
+
+    // hits dropped at a full region, and stored hits that never came out
+    if (lost >= 0) $display("FIGURE hits_lost %0d", lost + model.must_missing);
     if (words_per_kcycle < 211.0) fail($sformatf("words_per_kcycle %0.2f below 211", words_per_kcycle));
   endtask
 
@@ -2345,6 +2386,367 @@ module bluffton_tb;
     $display("busy_seen: %0d STATUS reads, bit 5 left open by the model in %0d", status_reads, status_open);
   endtask
 
+  // First hit after the event-path reset. It loads now, and no entry is dropped by the age rule before that, so
+  // its event holds it whatever its tag and wherever now stood.
+  task automatic first_hit_case(int tag, string what);
+    int number;
+    logic [31:0] hits[$];
+    east_log.delete();
+    send_hit(3, 1, tag);
+    hits.push_back(last_hit_word(3, 1));
+    send_trigger(tag, number);
+    expect_event(number, hits, 8'h00, what);
+    expect_reg(REG_HIT_LOST_COUNT, 0, $sformatf("HIT_LOST_COUNT after the %0s", what));
+  endtask
+
+  // Cases 0 to 255 take every tag with the free run off. In the ten after them the free run moves now for a while
+  // first, and the hit lies 122 to 126 crossings behind it. now at the hit's decode comes from the model, to within
+  // a crossing.
+  task automatic run_first_hit();
+    power_up();
+    for (int k = 0; k < 266; k++) begin
+      int tag;
+      int behind;
+      string what;
+      if (k == 0 || k == 256) write_step((k == 0) ? 0 : 22216);
+      write_control(2, 0);
+      write_control(0, 2);
+      if (k < 256) begin
+        #(SPI_PERIOD);
+        tag = k;
+        what = $sformatf("first hit of tag %0d with the free run off", tag);
+      end else begin
+        behind = 122 + k % 5;
+        #(400.0 + 700.0 * (k - 256));
+        @(posedge west_clk);
+        model.advance($realtime + 8.0 * WEST_HALF + model.dec_nom);
+        tag = (model.now_u - behind) & 255;
+        what = $sformatf("first hit %0d crossings behind the free-running now (%0d)", behind, model.now_u & 255);
+      end
+      first_hit_case(tag, what);
+    end
+    check_all_counters();
+  endtask
+
+  // Window rule over wide tag gaps. A trigger of tag first_tag is served, hits two crossings apart take now on to
+  // first_tag + gap - 2, and the trigger of tag first_tag + gap must find its hit. Every hit goes to a region of
+  // its own turn, so none meets a full region before the age rule frees it.
+  task automatic window_gap(int gap);
+    int first_tag;
+    int column;
+    int region;
+    int slot;
+    int number[2];
+    logic [31:0] first_hits[$];
+    logic [31:0] last_hits[$];
+    east_log.delete();
+    first_tag = (gap * 37) & 255;
+    column = 1 + gap % 7;
+    region = gap % 4;
+    send_hit(0, 0, first_tag);
+    first_hits.push_back(last_hit_word(0, 0));
+    send_trigger(first_tag, number[0]);
+
+    slot = 0;
+    for (int step = 2; step <= gap - 2; step += 2) begin
+      int c;
+      int r;
+      do begin
+        c = slot % 8;
+        r = (slot / 8) % 4;
+        slot++;
+      end while ((c == 0 && r == 0) || (c == column && r == region));
+      send_hit(c, r, first_tag + step);
+    end
+
+    send_hit(column, region, first_tag + gap);
+    last_hits.push_back(last_hit_word(column, region));
+    send_trigger(first_tag + gap, number[1]);
+    expect_event(number[0], first_hits, 8'h00, $sformatf("gap %0d, first trigger", gap));
+    expect_event(number[1], last_hits, 8'h00, $sformatf("gap %0d, trigger %0d crossings after the first", gap, gap));
+  endtask
+
+  // A head held by a full FIFO. With east_busy high and the free run off, batches of 16 hits in column 7 and their
+  // trigger fill its FIFO until a trigger waits for room. The other columns have served that head, and hits in them
+  // move now gap crossings past its tag before three hits and a trigger of that tag follow. Beyond 120 crossings
+  // the held head turns stale, its window closes, and the hits stay.
+  task automatic window_held(int gap);
+    int tag;
+    int batches;
+    int value;
+    int column;
+    int region;
+    int slot;
+    int number;
+    logic [31:0] hits[$];
+    east_busy = 1'b1;
+    east_log.delete();
+
+    // column 7 fills, and QUEUE shows the held trigger
+    tag = (gap * 53) & 255;
+    batches = 0;
+    value = 0;
+    forever begin
+      for (int e = 0; e < 16; e++) send_hit(7, e / 4, tag);
+      send_trigger(tag, number);
+      west_idle(6);
+      batches++;
+      if (batches >= 28) begin
+        spi_read(REG_QUEUE, value);
+        if (value[4:0] != 0 || batches >= 40) break;
+      end
+      tag = (tag + 1) & 255;
+    end
+    $display("window_held: gap %0d, QUEUE %04h after %0d batches in column 7", gap, value, batches);
+    if (value[4:0] != 1) fail($sformatf("QUEUE %04h after %0d batches into column 7, expected one trigger waiting", value, batches));
+
+    // now moves on, then the hits and trigger of tag + gap
+    column = gap % 7;
+    region = (gap / 7) % 4;
+    slot = 0;
+    for (int step = 2; step <= gap - 2; step += 2) begin
+      int c;
+      int r;
+      do begin
+        c = slot % 7;
+        r = (slot / 7) % 4;
+        slot++;
+      end while (c == column && r == region);
+      send_hit(c, r, tag + step);
+    end
+    for (int e = 0; e < 3; e++) begin
+      send_hit(column, region, tag + gap);
+      hits.push_back(last_hit_word(column, region));
+    end
+    send_trigger(tag + gap, number);
+    west_idle(4);
+    east_busy = 1'b0;
+    wait_drain(600.0, 200000.0);
+    expect_event(number, hits, 8'h00, $sformatf("trigger %0d crossings after a held head", gap));
+  endtask
+
+  // gaps 120 to 255, then the held heads, each after an event-path reset
+  task automatic run_window_wrap();
+    int held_gaps[4] = '{100, 140, 180, 230};
+    power_up();
+    for (int k = 0; k < 140; k++) begin
+      if (k == 136) write_step(0);
+      write_control(2, 0);
+      write_control(0, 2);
+      #(SPI_PERIOD);
+      if (k < 136) window_gap(120 + k);
+      else window_held(held_gaps[k - 136]);
+      if (k >= 135) begin
+        wait_drain(400.0, 20000.0);
+        check_all_counters();
+      end
+    end
+  endtask
+
+  // BIST with test_bist_en low again before the run ends. The run goes on, and the event path stays in reset until
+  // it is over, so STATUS[3] must not read 0 before test_bist_done has risen. The read is taken within 7 cycles of
+  // its 8th SPI edge, and the pin follows the end of the run within 3 more.
+  real bist_done_t = 0.0;
+
+  always @(posedge test_bist_done) begin
+    bist_done_t = $realtime;
+    if (model != null) model.bist_finished($realtime);
+  end
+
+  task automatic bist_release(real t_rise, string what);
+    int value;
+    for (int k = 0; k < 40; k++) begin
+      spi_read(REG_STATUS, value);
+      if (value[3] == 1'b0) break;
+    end
+    if (value[3] != 1'b0) fail($sformatf("STATUS %04h 100 us after test_bist_en fell, %s", value, what));
+    else if (bist_done_t < t_rise || bist_done_t > spi_edge8 + 10.0 * period)
+      fail($sformatf("STATUS %04h, event path out of reset before test_bist_done rose, %s", value, what));
+
+    // the event path is surely out of reset by the read that saw it
+    never_hi[never_hi.size() - 1] = spi_edge8 + 7.0 * period;
+    hold_low = 1'b0;
+    discard_until = $realtime;
+    model.restart_clock(rmin(bist_done_t, spi_edge8));
+    restart_crossings();
+  endtask
+
+  // when the run ends, counted from the rise of test_bist_en at the pad
+  task automatic bist_run_length(real t_rise, string what);
+    int cycles;
+    cycles = $rtoi((bist_done_t - t_rise) / period + 0.5);
+    $display("bist_abort: test_bist_done %0d cycles after the rise, %s", cycles, what);
+    if (bist_done_t < t_rise || cycles < 5100 || cycles > 5160)
+      fail($sformatf("test_bist_done %0d cycles after test_bist_en rose, expected 5100 to 5160, %s", cycles, what));
+  endtask
+
+  // 24 hits and 21 triggers of tag 0x4B: events 0 to 20, the first with every hit, and nothing else on the link
+  task automatic bist_traffic(string what);
+    int number;
+    logic [31:0] hits[$];
+    logic [31:0] expected[$];
+    bit same;
+    east_log.delete();
+    for (int c = 0; c < 8; c++)
+      for (int h = 0; h < 3; h++) begin
+        send_hit(c, (c + h) % 4, 8'h4b);
+        hits.push_back(last_hit_word(c, (c + h) % 4));
+      end
+    for (int k = 0; k < 21; k++) send_trigger(8'h4b, number);
+    west_idle(2);
+    wait_drain(400.0, 20000.0);
+
+    fifo_order(hits);
+    for (int k = 0; k < 21; k++) begin
+      expected.push_back({2'b10, 14'h0, 8'h4b, 3'b000, 5'(k)});
+      if (k == 0) foreach (hits[i]) expected.push_back(hits[i]);
+      expected.push_back({2'b11, 6'h0, 8'(k), 8'h00, 8'((k == 0) ? 24 : 0)});
+    end
+    same = east_log.size() == expected.size();
+    foreach (expected[i]) if (same && east_log[i] != expected[i]) same = 1'b0;
+    if (!same) begin
+      fail($sformatf("%0d east words after BIST, expected these %0d, %s", east_log.size(), expected.size(), what));
+      foreach (east_log[i]) $display("  seen     %08h", east_log[i]);
+      foreach (expected[i]) $display("  expected %08h", expected[i]);
+    end
+    if (test_bist_done !== 1'b1 || test_bist_fail !== 1'b0)
+      fail($sformatf("test_bist_done %b test_bist_fail %b after the traffic, %s", test_bist_done, test_bist_fail, what));
+  endtask
+
+  // test_bist_en high for `cycles` core cycles from the chip reset, its edges 2 ns after core_clk edges
+  task automatic bist_abort_case(int cycles);
+    real t_rise;
+    string what;
+    what = $sformatf("test_bist_en high for %0d cycles", cycles);
+    chip_reset(CHIP_RESET_NS);
+    #(SPI_PERIOD);
+    @(posedge core_clk);
+    #(2.0);
+    t_rise = $realtime;
+    bist_enable_rise();
+    #(cycles * period);
+    test_bist_en = 1'b0;
+    bist_release(t_rise, what);
+    bist_traffic(what);
+    await_bist_done(t_rise);
+    bist_run_length(t_rise, what);
+  endtask
+
+  // test_bist_en falls and rises again during a run and stays high: one run only. Low and high again later, a new
+  // run starts and passes.
+  task automatic bist_abort_again();
+    real t_rise;
+    int value;
+    chip_reset(CHIP_RESET_NS);
+    #(SPI_PERIOD);
+    @(posedge core_clk);
+    #(2.0);
+    t_rise = $realtime;
+    bist_enable_rise();
+    #(1000 * period);
+    test_bist_en = 1'b0;
+    #(1000 * period);
+    test_bist_en = 1'b1;
+    await_bist_done(t_rise);
+    bist_run_length(t_rise, "test_bist_en high again during the run");
+    #(300 * period);
+    if (test_bist_done !== 1'b1) fail("test_bist_done fell after the run: a rise during the run started another");
+    spi_read(REG_STATUS, value);
+    if (value[4:0] != 5'b11001) fail($sformatf("STATUS %04h after the run with test_bist_en high, expected 0019", value));
+    test_bist_en = 1'b0;
+    bist_release(t_rise, "test_bist_en low after the run");
+
+    #(1000);
+    t_rise = $realtime;
+    bist_enable_rise();
+    #(2000);
+    spi_read(REG_STATUS, value);
+    if (value[4:0] != 5'b11100) fail($sformatf("STATUS %04h in a new run, expected 001c", value));
+    await_bist_done(t_rise);
+    bist_run_length(t_rise, "a new rise after the run");
+    test_bist_en = 1'b0;
+    bist_release(t_rise, "test_bist_en low after a new run");
+    bist_traffic("after a new run");
+  endtask
+
+  task automatic run_bist_abort();
+    int lengths[7] = '{1, 5, 186, 1447, 3000, 4990, 5125};
+    power_up();
+    foreach (lengths[i]) bist_abort_case(lengths[i]);
+    bist_abort_again();
+    check_all_counters();
+  endtask
+
+  // SPI under the chip reset. rst_n is low for 100 ns from 50 ns before rising edge `clock` of a transfer. The
+  // master does not see it, gives every clock and then raises spi_cs_n for one SPI period.
+  task automatic spi_cut_by_reset(bit read, int address, int data, bit mosi_after, int clock);
+    int bits;
+    logic [24:0] out;
+    bits = read ? 25 : 24;
+    out = read ? {1'b1, 7'(address), {17{mosi_after}}} : {1'b0, 7'(address), 16'(data), 1'b0};
+    spi_cs_n = 1'b0;
+    spi_mosi = out[24];
+    fork
+      begin
+        #(SPI_PERIOD / 2 + (clock - 1) * SPI_PERIOD - 50.0);
+        chip_reset(CHIP_RESET_NS, 1'b0);
+      end
+      begin
+        #(SPI_PERIOD / 2);
+        for (int e = 1; e <= bits; e++) begin
+          spi_sclk = 1'b1;
+          #(SPI_PERIOD / 2);
+          spi_sclk = 1'b0;
+          #(SPI_PERIOD / 4);
+          if (e < bits) spi_mosi = out[24 - e];
+          #(SPI_PERIOD / 4);
+        end
+      end
+    join
+    spi_cs_n = 1'b1;
+    #(SPI_PERIOD);
+  endtask
+
+  function automatic int reset_value(int address);
+    case (address)
+      REG_ID: return 16'hB1EC;
+      REG_WINDOW: return 8;
+      REG_CROSSING_STEP: return 22216;
+      REG_SPARE: return test_spare;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Every register after the cut, ID first, all sixteen at the first and last clock and otherwise those an SPI
+  // write can change; then a write and its read-back.
+  task automatic spi_reset_case(bit read, int address, int data, bit mosi_after, int clock, int clocks);
+    int addresses[$];
+    string what;
+    what = $sformatf("after rst_n at clock %0d of a %0s %02h", clock, read ? "read of" : "write to", address);
+    spi_cut_by_reset(read, address, data, mosi_after, clock);
+    if (clock == 1 || clock == clocks)
+      for (int a = 0; a < 16; a++) addresses.push_back(a);
+    else
+      addresses = '{REG_ID, REG_CONTROL, REG_WINDOW, REG_CROSSING_STEP};
+    foreach (addresses[i])
+      expect_reg(addresses[i], reset_value(addresses[i]), $sformatf("register %02h %0s", addresses[i], what));
+    write_window(16'h40 + clock);
+    expect_reg(REG_WINDOW, 16'h40 + clock, $sformatf("WINDOW written %0s", what));
+  endtask
+
+  // a read of CONTROL with spi_mosi low after the command, a read of ID with it high and a write of 0x0103 to
+  // WINDOW, cut at each of their clocks
+  task automatic run_spi_reset();
+    power_up();
+    for (int k = 0; k < 74; k++) begin
+      int kind;
+      kind = k / 25;
+      spi_reset_case(kind != 2, (kind == 0) ? REG_CONTROL : (kind == 1) ? REG_ID : REG_WINDOW, 16'h0103, kind == 1,
+                     k % 25 + 1, (kind == 2) ? 24 : 25);
+    end
+    check_all_counters();
+  endtask
+
   initial begin
     real watchdog_ns;
     if ($value$plusargs("period_ns=%f", period)) core_half = period / 2.0;
@@ -2367,7 +2769,12 @@ module bluffton_tb;
         end
     end
     watchdog_ns = 0.0;
-    foreach (tests[i]) watchdog_ns += (tests[i] == "busy_seen") ? 1000000.0 : 400000.0;
+    foreach (tests[i])
+      case (tests[i])
+        "busy_seen", "bist_abort": watchdog_ns += 1000000.0;
+        "first_hit", "window_wrap", "spi_reset": watchdog_ns += 4000000.0;
+        default: watchdog_ns += 400000.0;
+      endcase
     fork
       begin
         #(watchdog_ns);
@@ -2392,6 +2799,10 @@ module bluffton_tb;
         "shift": run_shift();
         "shift_load": run_shift_load();
         "busy_seen": run_busy_seen();
+        "first_hit": run_first_hit();
+        "bist_abort": run_bist_abort();
+        "window_wrap": run_window_wrap();
+        "spi_reset": run_spi_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
