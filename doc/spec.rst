@@ -192,17 +192,17 @@ tags are spaced. The free run covers long gaps with no hits at all.
 
 An entry with tag *t* is dropped in a cycle when either rule holds:
 
-* window rule: the column's window is open and
-  ``d(now, t) - d(now, current_tag) > WINDOW``, where ``current_tag`` is the
-  tag of the last trigger broadcast to the column and the difference is taken
-  in nine bits, without wrap;
+* window rule: the column's window is open, ``d(current_tag, t) > WINDOW``,
+  where ``current_tag`` is the tag of the last trigger broadcast to the column,
+  and *t* is not ahead of ``now`` (``d(now, t) >= 0``) unless ``current_tag``
+  is ahead of ``now`` as well;
 * age rule: ``now`` is locked and ``d(now, t) > 120``, except while the column
   serves a trigger whose tag equals *t*.
 
-Both rules measure tags from ``now``, so a hit more than 128 crossings ahead of
-``current_tag`` can never read as one behind it. A column opens its window when
-it takes a new head that is not stale while ``now`` is locked. It closes the
-window until the next new head as soon as ``d(now, current_tag) > 120`` or the
+An entry ahead of ``now`` cannot lie behind a ``current_tag`` that ``now`` has
+reached, however the two tags read, so a new hit far ahead of an old trigger
+tag is kept. A column opens its window when it takes a new head that is not
+stale while ``now`` is locked. It closes the window until the next new head as soon as ``d(now, current_tag) > 120`` or the
 head is marked stale. Because ``now`` moves by at most one crossing a cycle,
 the column always sees that distance pass the limit, and from then on the age
 rule covers every entry that the window could drop. A trigger left far behind

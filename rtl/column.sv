@@ -43,7 +43,7 @@ module column #(
   logic                      copy_stale;
   logic [7:0]                copy_now_tag;
   logic                      copy_now_locked;
-  logic [7:0]                copy_distance;
+  logic                      copy_ahead;
   logic                      copy_new;
   logic                      window_open;
   logic                      end_write;
@@ -97,7 +97,7 @@ module column #(
       copy_stale <= 1'b0;
       copy_now_tag <= '0;
       copy_now_locked <= 1'b0;
-      copy_distance <= '0;
+      copy_ahead <= 1'b0;
       copy_new <= 1'b0;
       window_open <= 1'b0;
     end else begin
@@ -113,7 +113,7 @@ module column #(
       end
       copy_now_tag <= now_tag;
       copy_now_locked <= now_locked;
-      copy_distance <= distance_next;
+      copy_ahead <= distance_next[7];
       if (!now_locked || passed_next || (trigger_valid && trigger_stale)) begin
         window_open <= 1'b0;
       end else if (new_head) begin
@@ -139,7 +139,7 @@ module column #(
       .hit_tag(hit_tag),
       .hit_tot(hit_tot),
       .current_tag(copy_tag),
-      .current_distance(copy_distance),
+      .current_ahead(copy_ahead),
       .window_open(window_open),
       .serving(serving),
       .window(window),

@@ -1,8 +1,7 @@
 // Latency buffer of one region. A hit goes into the lowest free entry, and an
 // entry is dropped once the window or age rule holds for its tag. While the
 // column serves a trigger, the lowest entry with the trigger tag is offered to
-// the token, and a grant frees it in the same cycle. Both rules measure tags
-// from now_tag, so an entry ahead of now is never taken as old.
+// the token, and a grant frees it in the same cycle.
 module region #(
   parameter int LB_DEPTH = 4
 ) (
@@ -13,7 +12,7 @@ module region #(
   input  logic [7:0]  hit_tag,
   input  logic [15:0] hit_tot,
   input  logic [7:0]  current_tag,
-  input  logic [7:0]  current_distance,
+  input  logic        current_ahead,
   input  logic        window_open,
   input  logic        serving,
   input  logic [6:0]  window,
@@ -92,7 +91,7 @@ module region #(
     logic        gated_clk;
     logic [7:0]  tag;
     logic [15:0] tot;
-    logic [8:0]  window_distance;
+    logic [7:0]  window_distance;
     logic [7:0]  age_distance;
     logic        window_expire;
     logic        age_expire;
@@ -118,13 +117,13 @@ module region #(
     assign entry_tot[index] = tot;
 
     // Expiry
-    // The window distance is the difference of the two signed distances from
-    // now_tag, in nine bits, so a tag more than 128 crossings from the current
-    // tag cannot wrap into the window. The age rule spares the tag in service,
-    // so an entry never expires while the token may still take it.
+    // An entry ahead of now_tag is never behind a current tag that now has
+    // reached, however far apart the two read. The age rule spares the tag in
+    // service, so an entry never expires while the token may still take it.
     assign age_distance = now_tag - tag;
-    assign window_distance = {age_distance[7], age_distance} - {current_distance[7], current_distance};
-    assign window_expire = window_open && !window_distance[8] && (window_distance[7:0] > {1'b0, window});
+    assign window_distance = current_tag - tag;
+    assign window_expire = window_open && !(age_distance[7] && !current_ahead) && !window_distance[7]
+                           && (window_distance[6:0] > window);
     assign age_expire = now_locked && !age_distance[7] && (age_distance[6:0] > 7'(AGE_LIMIT))
                         && !(serving && entry_candidate[index]);
     assign entry_expire[index] = window_expire || age_expire;
