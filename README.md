@@ -12,70 +12,49 @@ memory BIST.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the hand-off GDS of release 1.1 (run `base_layers_4`) on Metal2 to Metal5
-(TopMetal1 and TopMetal2, which carry the power grid over the whole core, are left out): SRAM pairs
-in two stacks at the west and east core edges with their interface cells along the pair channels,
-the standard-cell strip between them, the 72-pad ring and the seal ring. The decap and spare cells
-lie in the rows and draw nothing above Metal1. Release 1.2 changes Metal1 to Metal5 and Via1 to Via4 between
-the CSR and the east link's busy synchronizer alone; `runs/release_1_2.png` shows the shapes that differ.
+The picture shows the hand-off GDS of release 1.1 (run `base_layers_4`) on Metal2 to Metal5 (TopMetal1 and
+TopMetal2, which carry the power grid over the whole core, are left out): SRAM pairs in two stacks at the west and
+east core edges with their interface cells along the pair channels, the standard-cell strip between them, the
+72-pad ring and the seal ring. The decap and spare cells lie in the rows and draw nothing above Metal1. Release 1.2
+changes Metal1 to Metal5 and Via1 to Via4 between the CSR and the east link's busy synchronizer alone.
 
 ## Status
 
-Release 1.2 is commit `c839e37` (run `eco_rev12_rec`, `runs/release_1_2.rst`). It adds `STATUS[5]`
-(`BUSY_SEEN`, `doc/interface.rst`) as a change in the metal and via layers alone, on 16 spare cells of release
-1.1. The RTL, model and bench change is the patch `eco/busy_seen.patch`, which `make eco-source` applies to a copy
-in `build/eco/source`, so `rtl/` still builds release 1.1's base layers. `make signoff SIGNOFF_ARGS=--record` in a
-clean clone of that commit with an empty build folder rebuilt release 1.1's base layers (`6_final.def` and
-`6_final.v` byte for byte those of run `base_layers_4`, the GDS of the same geometry), ran the ECO (`flow/eco_rev12.tcl`,
-flow variant `rev12`) and gave SIGNOFF PASS for `bluffton-func` and `bluffton-shift`, with equivalence against
-the patched RTL and the frozen check against the rebuilt 1.1 database (cells_added, cells_removed, cells_resized
-and cells_moved 0). The bist variant's power and IR and all five own checks passed on the 1.2 netlist,
-`signoff run --release` then passed on both variants against `runs/signoff.csv`, with figures equal to the record
-run's, and `make views FLOW_VARIANT=rev12` passed its check. Setup is +0.538 ns and hold at the fast corner
-+0.070 ns in every mode, as at 1.1,
-and the func drop is 0.651 %. The GDS comparison with 1.1's changes Metal1 to Metal5 and Via1 to Via4 only; the
-power grid (TopVia1 to TopMetal2) and every base layer are the same.
+The RTL on this branch is the next release. It takes in release 1.2's `BUSY_SEEN` (`STATUS[5]`) and mends four
+faults: the first hit after a reset is no longer dropped by the age rule, hits far ahead of a stale or long-passed
+trigger tag are no longer dropped by the window rule, a BIST run holds the event path and the link in reset to its
+end when `test_bist_en` falls early, and a chip reset in the middle of an SPI transfer no longer writes a register
+(`doc/spec.rst`, sections "Crossing counter and expiry", "Memory BIST" and "SPI"). The shift and capture constraints
+time the tester inputs as settled 2.5 ns after their change. The bench, coverage, mutants, the floorplan check and
+`signoff run --early` pass on it in CI. Its layout and sign-off have not run yet: two development layouts of earlier
+forms of the mend (`runs/rev13_dev.rst`) showed the window rule's first form over the utilization target, and the
+present form places at 53.3 %. `make signoff` builds and judges this RTL in the base variant.
 
-One line of the change is missed, and stands in `signoff/pending`: besides the 40 nets whose pins change, the ECO
-routes three held nets again (two that the sign-off's DRC found 0.21 um M2.b too close to changed nets in a
-development run, and one that a changed net could not pass), since the router does not see spacing to wiring held
-as special nets exactly. Three ways of holding the nets were tried (`runs/eco_rev12.rst`). The sign-off
-configuration takes `-D release=1_2` (the default, with its `[frozen]` table in `signoff/release_1_2.toml`) or
-`-D release=1_1`.
+The last signed-off layout is release 1.2, commit `c839e37` (`runs/release_1_2.rst`): release 1.1's layout with
+`BUSY_SEEN` added on 16 spare cells by a change in the metal and via layers alone, SIGNOFF PASS in func and shift and
+with `--release`. Its ECO scripts and patch (`eco/busy_seen.patch`, `flow/eco_rev12.tcl`,
+`flow/eco_rev12_release.txt`, `scripts/eco_fill.py`, `scripts/eco_spares.py`, `scripts/def_net_diff.py`,
+`scripts/eco_picture.py`, `scripts/gds_layer_diff.py` and `scripts/netlist_same.py`) stay in the tree, outside the
+build and CI, and run at that commit (`make eco`). Release 1.1 is commit `d66fd47` (`runs/release_1_1.rst`), release
+1.0's RTL with decap and spare cells, and release 1.0 is commit `6913039` (`runs/release_1_0.rst`). Each can be
+built and signed off from its own commit.
 
-Release 1.1 is commit `d66fd47` (`runs/release_1_1.rst`). It adds decap and spare cells to the
-base layers of release 1.0, whose RTL it keeps. `make signoff SIGNOFF_ARGS=--record` from a clean
-clone of that commit gave SIGNOFF PASS for `bluffton-func` and `bluffton-shift`, the bist
-variant's power and IR passed, and all five own checks passed (`runs/signoff.csv`). `signoff run
---release` then passed on both variants, and `make views` passed its check. The layout carries
-51,554 decap cells (1,692 pF, `doc/decap_cells.rst`) and 564 spare cells in 47 clusters
-(`doc/spare_cells.rst`). Hold at the fast corner is +0.070 ns in every mode, above the release's
-target of +0.041 ns. Later commits leave `rtl/` and the flow of the base layers as they were, so `make final gds`
-still builds release 1.1's layout and `signoff run signoff/bluffton.toml -D release=1_1` judges it, while `make
-signoff` now signs off release 1.2. An earlier
-layout of release 1.1, commit `9000632` (run `base_layers_3`), passed the same sign-off but left
-one net at 200.24 against 200 in the kit's antenna deck without diode credit; commit `d66fd47`
-gives the ECO's antenna repair a margin, and its layout replaces that one.
+The RTL was frozen at commit `e890b61` (port registers for the BIST results). Each later change was named by a
+report or a test: the trailer's refused-hit count and its sum from registers and the stale bit held through a
+service (release 1.0), `BUSY_SEEN` (release 1.2), and the four mends on this branch, each with its bench test
+(`first_hit`, `window_wrap`, `bist_abort`, `spi_reset`, `doc/testplan.rst`).
 
-Release 1.0 is commit `6913039` (`runs/release_1_0.rst`). `make signoff` there gave SIGNOFF PASS
-for `bluffton-func` and `bluffton-shift` (setup +0.537 ns, hold +0.028 ns, drop 0.687 % in func),
-and `signoff run --release` passed on both. It can still be built from that commit.
-
-RTL freeze: the RTL has been frozen since commit `e890b61` (port registers for the BIST results). Three
-changes followed, each named by a report or a test: the trailer carries the event's refused-hit count
-(the mutant report), the builder sums it from registers (setup at global route), and a column holds
-a trigger's stale bit through its service (the stale sweep of `test=expiry`, DR-22). Release 1.1
-changes no RTL. Release 1.2 changes it only through the patch in `eco/`, on a copy.
+The layout figures below are release 1.2's, and the bench figures are those of the RTL on this branch.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock | 118 MHz (8.474 ns) at the slow corner | setup slack +0.538 ns, worst over every mode and corner, extracted, at 1.1 and 1.2 | `base_layers_4`, `eco_rev12_rec` |
 | Hold at the fast corner | met; +0.041 ns for release 1.1 | +0.070 ns in func, shift, capture and bist (`west_data[7]` +0.098 ns), at 1.1 and 1.2 | `base_layers_4`, `eco_rev12_rec` |
-| West link throughput | 211 words per 1,000 core cycles | 211.85 | bench `test=workload` |
-| Hits lost at rated occupancy | 0 | 0 | bench `test=workload` |
+| West link throughput | 211 words per 1,000 core cycles | 211.85 (hits, triggers and malformed fillers, each counted by the chip) | bench `test=workload` |
+| Hits lost at rated occupancy | 0 | 0 at the rated 0.19 hits per region per us (1 MHz triggers, latency 12 crossings, `WINDOW` 8), hits to random regions, counted as `HIT_LOST_COUNT` plus any hit missing from its event; 16 at 0.75 | bench `test=workload` |
 | Trigger latency, empty queues | at most 14 core cycles | 10 | bench `test=latency` |
-| Standard cells | about 31,000 | 33,277 logic cells at synthesis, 41,380 with buffers and ties, 44,840 placed; release 1.2 keeps those cells (41,727 in its synthesized netlist) | `base_layers_4`, `eco_rev12_rec` |
-| Starting utilization | 53% | 52.5% | `place_lb4` |
+| Standard cells | about 31,000 | 33,277 logic cells at synthesis, 41,380 with buffers and ties, 44,840 placed; release 1.2 keeps those cells (41,727 in its synthesized netlist); 43,093 in the synthesized netlist of this branch | `base_layers_4`, `eco_rev12_rec`, `area` |
+| Starting utilization | 53% | 52.5% at releases 1.0 to 1.2; 53.3% for the RTL on this branch | `place_lb4`, `area` |
 | Die | at most 5,062,500 um2 | 2,250 um square, 5,062,500 um2 | `closure` |
 | Signal layers | Metal1 to Metal5 | no wire on TopMetal1 or TopMetal2; the 48 signal ports sit on their bond pads | `closure` |
 | Slew and capacitance | Liberty and SDC limits | met at every pin but the output pads, whose 10 pF board load is listed | `closure` |
@@ -89,9 +68,7 @@ changes no RTL. Release 1.2 changes it only through the patch in `eco/`, on a co
 | Spare cells | 1 to 2% of the logic cells | 564 (1.7%) in 47 clusters, with 188 tie cells; 16 in use at 1.2 | `base_layers_4`, `eco_rev12_rec` |
 
 Power and IR drop are typical-corner figures with the kit's typical SRAM view, so they are estimates
-(`doc/power.rst`). The kit's extra DRC rules ran on the release 1.1 and 1.2 GDS as well and found nothing beyond
-the kit's own pad-cell markers, and the antenna deck without diode credit found 0 markers on each
-(`runs/release_1_1.rst`, `runs/release_1_2.rst`).
+(`doc/power.rst`).
 
 ## Layout of the repository
 
@@ -125,10 +102,7 @@ Yosys with its slang frontend, OpenROAD and OpenROAD-flow-scripts in
 | `make cts`, `make groute`, `make route` | scan stitching and the clock tree with hold repair at the fast corner in each mode, global routing, detailed routing |
 | `make final` | fill, extraction and the final views, the timing ECO on the routed database, and the final stage again |
 | `make gds` | seal ring and Activ, GatPoly and metal fill, with a density report, into `build/gds/bluffton_chip.gds` |
-| `make eco-source`, `make eco-synth` | release 1.2's RTL, bench and design description, the patches in `eco/` on a copy in `build/eco/source`, and its synthesis in the flow variant `rev12` |
-| `make eco` | release 1.2: release 1.1's final database as `make final gds` builds it, then the metal-only ECO (`eco-route`) and its final report and GDS (`eco-gds`, `build/gds/rev12/bluffton_chip.gds`) |
-| `make release-1-1-synth-check` | synthesis of release 1.1's commit in a scratch worktree against synthesis of `rtl/` here |
-| `make signoff` | `make eco`, then `signoff` on release 1.2 in the func and shift variants, power and IR with the bist activity, and the own checks on the 1.2 netlist; `build/signoff_logs/summary.txt` lists the verdicts, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | `make final gds`, then `signoff` in the func and shift variants, power and IR with the bist activity, and the own checks; `build/signoff_logs/summary.txt` lists the verdicts, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make views` | hand-off views in `build/views`: GDS, netlist, SPEF at maximum, typical and minimum RC, the SDC of every mode, LEF, and Liberty of the slow, typical and fast corners, each timed on its own corner's SPEF; the views check compares their pins with the netlist (`views-check-faults` plants a renamed and a missing pin) |
 | `make pad-map` | `doc/pad_map.rst` from the routed database |
 | `make spare-table`, `make decap-doc` | `doc/spare_cells.rst` and `doc/decap_cells.rst` from the routed database, the latter with the decap capacitance from the kit's transistor models (`scripts/decap_cap.sp`) |
@@ -156,8 +130,6 @@ own scripts cover what it does not measure, and each was seen to fail on a bad i
 | `scripts/gds_density.py` | the density of every layer, globally and in 800 um windows, of the hand-off GDS |
 | `scripts/check_views.py` | pins and directions of the LEF and every Liberty view against the netlist's top ports and the 72 pads |
 | `scripts/gds_same.py` | geometry comparison of two GDS files with KLayout's LayoutDiff |
-| `scripts/gds_layer_diff.py` | the layers on which two GDS files differ, by XOR of each layer, for the masks that an ECO touches |
-| `scripts/netlist_same.py` | two synthesized netlists compared without their source-location attributes |
-| `scripts/def_net_diff.py`, `scripts/eco_spares.py`, `scripts/eco_picture.py` | release 1.2's record: the nets that differ between two DEF files, the spares in use with the net on each pin, and a picture of the shapes that differ between two GDS files |
 | `scripts/antenna_strict.sh` | the kit's antenna deck without diode credit, with markers counted by rule (`scripts/lyrdb_count.py`) |
+| `scripts/occupancy_model.py` | the rated occupancy of the latency buffer, from a model of one region under the workload's traffic (specification, "Latency buffer") |
 | `scripts/ir_report.py`, `scripts/port_slack.py` | the power and IR page and the port slack page, which refuse a missing or inconsistent sign-off figure |
