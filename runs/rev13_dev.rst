@@ -40,6 +40,11 @@ rule. A synthesis and placement of that commit in the scratch variant ``area`` g
      - 43,093
      - 53.3 % (passes)
 
+The same scratch variant went on through the clock tree, the hold repair of each mode and global routing, at four
+threads beside the bench: overflow 0 on every layer (Metal2 36.8 %, Metal3 32.4 % used), quadrant tree means
+3.338 to 3.373 ns, and at global route ``setup worst slack 0.397 ns`` and ``hold worst slack 0.133 ns`` from the
+flow's estimated parasitics. It did not route in detail.
+
 Setup after the hold rounds
 ---------------------------
 
@@ -65,5 +70,5 @@ inputs as settled 2.5 ns later.
 Not done
 --------
 
-No sign-off ran on either layout. The paths behind the setup loss, the drop maps and the DRC of the routed
+No sign-off ran on either layout, nor on the scratch variant. The paths behind the setup loss, the drop maps and the DRC of the routed
 design were not read.

@@ -26,4 +26,4 @@ eco_dev_2,rtl of release 1.1 with eco/busy_seen.patch,constraints/*.sdc,sign-off
 eco_rev12_rec,rtl of release 1.1 with eco/busy_seen.patch,constraints/*.sdc,sign-off,func PASS; shift PASS; bist power and IR pass; five own checks pass; frozen: cells added/removed/resized/moved 0,44840,,,826804,52.5,,0.538,0.070,284,release_1_2.rst
 release_1_2,eco_rev12_rec,constraints/*.sdc,release,func PASS with --release; shift PASS with --release (second run; the first stopped with its session after 10 checks passed); make views FLOW_VARIANT=rev12 and its check pass,41727,33557,,826804,52.5,,0.538,0.070,83,release_1_2.rst
 rev13_dev,rtl at 41ac0ae (nine-bit window distance),constraints/*.sdc,final,fail: first-floorplan utilization 54.5 %; setup +0.370 ns after the timing ECO (flow extraction); no sign-off,45656,,,,54.5,,0.370,0.070,110,rev13_dev.rst
-area,rtl at 5da22ac,constraints/*.sdc,global placement,pass: floorplan check (utilization 53.3 %),43093,,,,53.3,,,,8,rev13_dev.rst
+area,rtl at 5da22ac,constraints/*.sdc,global route,pass: floorplan check (utilization 53.3 %); overflow 0; setup +0.397 ns and hold +0.133 ns at global route (four threads),43093,,,,53.3,,0.397,0.133,35,rev13_dev.rst
