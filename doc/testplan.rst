@@ -173,15 +173,23 @@ run ``spi+busy_seen``.
        with their tag, one crossing apart, until ``QUEUE`` shows a trigger
        waiting for column 7's FIFO (32 batches). Hits in columns 0 to 6 take
        ``now`` to *G* - 2 crossings past the held head's tag, three hits and a
-       trigger *G* crossings past it follow, and ``east_busy`` falls.
+       trigger *G* crossings past it follow, and ``east_busy`` falls. The
+       first head after a reset is tried right after the chip reset and again
+       after a last event-path reset. Four hits of tags *t* to *t* + 3 fill
+       region 2 of column 5, and a hit in column 2 and the first trigger
+       follow with tag *t* + 16. Then four hits of tag *t* + 20 go to the same
+       region before their own trigger.
      - both events of every gap and the three hits after the held head, word
        for word and without flags, ``QUEUE`` with one trigger outstanding,
        counters, and every event against the model, in which a column's
        window opens with a head that is not stale and closes at the next head
        or once ``now`` is 120 crossings past it, with either outcome allowed
-       within the margins of the age rule
+       within the margins of the age rule. After the first head, the four
+       hits of *t* + 20 must all be in their event and ``HIT_LOST_COUNT``
+       must read 0, because the first trigger drops the older hits by the
+       window rule when it is broadcast.
      - window rule measured from ``now``, window closed after a long gap and
-       behind a held head
+       behind a held head, window opened by the first head after a reset
    * - ``late_hits``
      - a trigger queued behind one with many hits, followed in the stream by
        hits with its tag
@@ -632,6 +640,16 @@ most of it in the SPI writes of their event-path resets.
        the three hits after the held head for *G* of 140, 180 and 230
        (``trigger 140 crossings after a held head: event 32 holds 0 hits,
        expected these 3``)
+
+       The first-head case was added later and run once on the RTL in which
+       ``copy_phase`` reset to 0, the phase of the queue's first head. The
+       first trigger then left the window closed, so the four hits of
+       *t* + 20 were lost after both resets (``first head after the chip
+       reset, second trigger: event 1 holds 0 hits, expected these 4``,
+       ``HIT_LOST_COUNT after the first head after the chip reset reads 0004,
+       expected 0000``). The model found the same (``event 1 (tag 78)
+       column 5 misses 4 hits without the truncation flag``). The rest of
+       ``window_wrap`` passes on that RTL.
    * - ``bist_abort``
      - ``STATUS 0004, event path out of reset before test_bist_done rose`` for
        every length up to 4,990 cycles (the first read after 5,125 cycles comes

@@ -2525,17 +2525,48 @@ module bluffton_tb;
     expect_event(number, hits, 8'h00, $sformatf("trigger %0d crossings after a held head", gap));
   endtask
 
-  // gaps 120 to 255, then the held heads, each after an event-path reset
+  // First head after a reset. Four hits fill region 2 of column 5 with tags 13 to 16 crossings behind the first
+  // trigger, which must drop them by the window rule once it is broadcast. Four hits of a later tag then go to the
+  // same region before the second trigger, so they are lost if the first head left the window closed. The idle
+  // slots keep the model sure of both: the old hits are stored before the broadcast, and the new ones come after it.
+  task automatic window_first_head(int tag, string what);
+    int number[2];
+    logic [31:0] first_hits[$];
+    logic [31:0] second_hits[$];
+    east_log.delete();
+    for (int e = 0; e < 4; e++) send_hit(5, 2, tag + e);
+    west_idle(4);
+    send_hit(2, 1, tag + 16);
+    first_hits.push_back(last_hit_word(2, 1));
+    send_trigger(tag + 16, number[0]);
+    west_idle(6);
+
+    for (int e = 0; e < 4; e++) begin
+      send_hit(5, 2, tag + 20);
+      second_hits.push_back(last_hit_word(5, 2));
+    end
+    send_trigger(tag + 20, number[1]);
+    expect_event(number[0], first_hits, 8'h00, $sformatf("%0s, first trigger", what));
+    expect_event(number[1], second_hits, 8'h00, $sformatf("%0s, second trigger", what));
+    expect_reg(REG_HIT_LOST_COUNT, 0, $sformatf("HIT_LOST_COUNT after the %0s", what));
+  endtask
+
+  // first head after the chip reset, then gaps 120 to 255, the held heads and the first head again, each after an
+  // event-path reset
   task automatic run_window_wrap();
     int held_gaps[4] = '{100, 140, 180, 230};
     power_up();
-    for (int k = 0; k < 140; k++) begin
+    window_first_head(8'h3A, "first head after the chip reset");
+    wait_drain(400.0, 20000.0);
+    check_all_counters();
+    for (int k = 0; k < 141; k++) begin
       if (k == 136) write_step(0);
       write_control(2, 0);
       write_control(0, 2);
       #(SPI_PERIOD);
       if (k < 136) window_gap(120 + k);
-      else window_held(held_gaps[k - 136]);
+      else if (k < 140) window_held(held_gaps[k - 136]);
+      else window_first_head(8'hF0, "first head after an event-path reset");
       if (k >= 135) begin
         wait_drain(400.0, 20000.0);
         check_all_counters();
