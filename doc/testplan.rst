@@ -620,9 +620,9 @@ The tests ``first_hit``, ``window_wrap``, ``bist_abort`` and ``spi_reset``
 check the locked ``now``, the column's window state, the BIST run held to its
 end and the SPI cut flag. Each was run once on the RTL from before those rules
 and failed as listed. The present RTL passes all four. With them the twelve
-runs took 23.8 s together on the RTL, against the 40 s that the bench is
-given. ``first_hit`` takes about 7 s of that and ``window_wrap`` about 5 s,
-most of it in the SPI writes of their event-path resets.
+runs took 22.8 s together on the RTL, against the 40 s that the bench is
+given. ``first_hit`` takes about 7 s of that and ``queue_full+window_wrap``
+about 6.6 s, most of it in the SPI writes of their event-path resets.
 
 .. list-table::
    :header-rows: 1
