@@ -667,10 +667,10 @@ Mutants
 -------
 
 The sign-off mutant check (30 mutants over all modules and 20 more in control
-logic) passes on this bench. In the last draw, with release 1.2's bench and
-RTL, 29 of the 30 and 19 of the 20 were caught (also 29 and 19 with release
-1.1's bench, 18 of the 20 at 1.0), and the two survivors are those in the
-second table below. Five survivors of the draws before are now caught:
+logic) passes on this bench. In the last draw, with the RTL of commit
+``5da22ac`` and the bench before its first-head case, 28 of the 30 and 18 of
+the 20 were caught (29 and 19 with release 1.2's bench and RTL, 18 of the 20 at
+1.0), and the four survivors are those in the second table below. Five survivors of the draws before are now caught:
 
 .. list-table::
    :header-rows: 1
@@ -703,6 +703,18 @@ The survivors and the reason no run catches them:
 
    * - Mutant
      - Why it survives
+   * - the stale head's term stuck at 0 in the closing of a column's window
+       (``column``, survivor 24)
+     - The queue marks a head stale when ``now`` passes its tag by 121, and the
+       column closes the window on the same distance a few cycles later, so
+       the term only acts in those cycles. No run puts an entry in the window
+       in them. This needs a better test, which has not been written.
+   * - ``rst_n`` stuck at 1 in the test-mode reset of the SPI cut flag
+       (``clock_reset``, survivor 105)
+     - The RTL bench runs test mode only in ``shift`` and ``shift_load``, and
+       neither sets the cut flag before a scan load, so the flag is never seen
+       to need its reset. This needs a better test, which has not been
+       written.
    * - group 1 shift clock stuck high at its group mux (``clock_mux``)
      - The RTL has no chains, and nothing clocked by group 1 in shift reaches
        a port (``east_clk`` forwards group 3). The shift-pulse assertions in
