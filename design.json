@@ -40,7 +40,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=expiry+first_hit", "+test=spi+busy_seen", "+test=fifo_full", "+test=queue_full+window_wrap", "+test=late_hits", "+test=cut_words", "+test=bist", "+test=resets+spi_reset", "+test=shift+bist_abort", "+test=shift_load"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=expiry+first_hit+stale_wrap", "+test=spi+busy_seen", "+test=fifo_full", "+test=queue_full+window_wrap", "+test=late_hits", "+test=cut_words", "+test=bist", "+test=resets+spi_reset", "+test=shift+bist_abort+test_mode_exit", "+test=shift_load"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/bluffton_model.sv",

@@ -2778,6 +2778,110 @@ module bluffton_tb;
     check_all_counters();
   endtask
 
+  // Stale heads whose distance reads as ahead of now. As in stale_in_queue, A1 and A2 are served in turn, and now
+  // passes B's tag by 121 at H + j while B waits behind them (j from 32 to 38 keeps A2 whole). B reaches the columns
+  // at about H + 50, 128 or more crossings behind now, so its distance no longer reads as passed and only the stale
+  // bit keeps the window closed. With WINDOW 8 a window opened at B's tag would drop the five hits of C, which lie
+  // 56 crossings ahead of now at H (the step hit and four sent after the triggers).
+  localparam int WRAP_STEP = 56;
+  int wrap_columns[$] = '{3, 4, 5, 6};
+
+  task automatic stale_wrap_case(int j);
+    int tag;
+    int number[4];
+    logic [31:0] a1_hits[$];
+    logic [31:0] a2_hits[$];
+    logic [31:0] c_hits[$];
+    logic [31:0] none[$];
+    real t;
+    sweep_resync();
+    tag = sweep_base - 121 + j;
+    for (int e = 0; e < 16; e++) begin
+      send_hit(1, e / 4, tag - 2);
+      a1_hits.push_back(last_hit_word(1, e / 4));
+    end
+    for (int e = 0; e < 16; e++) begin
+      send_hit(2, e / 4, tag - 1);
+      a2_hits.push_back(last_hit_word(2, e / 4));
+    end
+    for (int b = $urandom % 4; b > 0; b--) west_byte(1'b0, 8'($urandom), t);
+    east_log.delete();
+
+    // step hit, the three triggers, then the other hits of C
+    send_hit(0, 2, sweep_base + WRAP_STEP);
+    c_hits.push_back(last_hit_word(0, 2));
+    send_trigger(tag - 2, number[0]);
+    send_trigger(tag - 1, number[1]);
+    send_trigger(tag, number[2]);
+    foreach (wrap_columns[i]) begin
+      send_hit(wrap_columns[i], 1, sweep_base + WRAP_STEP);
+      c_hits.push_back(last_hit_word(wrap_columns[i], 1));
+    end
+    west_idle(8);
+    send_trigger(sweep_base + WRAP_STEP, number[3]);
+    sweep_base = (sweep_base + WRAP_STEP) & 255;
+    west_idle(4);
+
+    expect_event(number[0], a1_hits, 8'h00, $sformatf("stale wrap, A1 past its tag at H + %0d", j - 2));
+    expect_event(number[1], a2_hits, 8'h00, $sformatf("stale wrap, A2 past its tag at H + %0d in its service", j - 1));
+    expect_event(number[2], none, 8'hff, $sformatf("stale wrap, B past its tag at H + %0d and wrapped when taken", j));
+    expect_event(number[3], c_hits, 8'h00, $sformatf("stale wrap, C after B (j %0d)", j));
+  endtask
+
+  task automatic run_stale_wrap();
+    int cases[$] = '{32, 35, 38};
+    power_up();
+    write_step(0);
+    sweep_base = 40;
+    foreach (cases[k]) stale_wrap_case(cases[k]);
+    west_idle(4);
+    wait_drain(400.0, 20000.0);
+    check_all_counters();
+  endtask
+
+  // Test mode left with spi_cs_n low. The tester drives spi_cs_n low from the entry on and clocks the chip with
+  // rst_n low, which in test mode holds the SPI cut flag clear like every other flop. It then stops core_clk, raises
+  // rst_n and leaves test mode, so the SPI shift logic, clocked by group 0 in test mode, is still in its reset state.
+  // A write sent on the spi_cs_n still low must take effect.
+  task automatic run_test_mode_exit();
+    power_up();
+
+    // entry with rst_n low, then spi_cs_n low and core_clk at 40 MHz
+    mon_on = 1'b0;
+    rst_n = 1'b0;
+    model.epoch_start(NEVER, 1'b1);
+    #(CHIP_RESET_NS);
+    test_mode = 1'b1;
+    #(50);
+    spi_cs_n = 1'b0;
+    core_run = 1'b0;
+    #(60);
+    core_half = 12.5;
+    core_run = 1'b1;
+    #(200);
+    wait (core_clk == 1'b0);
+    core_run = 1'b0;
+
+    // release and exit with core_clk stopped
+    #(60);
+    rst_n = 1'b1;
+    #(60);
+    test_mode = 1'b0;
+    #(60);
+    core_half = period / 2.0;
+    core_run = 1'b1;
+    model.restart_clock($realtime + 2.0 * period);
+    restart_crossings();
+    discard_until = $realtime + 4.0 * period;
+    #(4 * period);
+    mon_on = 1'b1;
+
+    write_window(16'h33);
+    expect_reg(REG_WINDOW, 16'h33, "WINDOW written on the spi_cs_n held low out of test mode");
+    expect_reg(REG_ID, 16'hB1EC, "ID after test mode");
+    check_all_counters();
+  endtask
+
   initial begin
     real watchdog_ns;
     if ($value$plusargs("period_ns=%f", period)) core_half = period / 2.0;
@@ -2834,6 +2938,8 @@ module bluffton_tb;
         "bist_abort": run_bist_abort();
         "window_wrap": run_window_wrap();
         "spi_reset": run_spi_reset();
+        "stale_wrap": run_stale_wrap();
+        "test_mode_exit": run_test_mode_exit();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
