@@ -183,6 +183,15 @@ antenna-strict:
 floorplan-check: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
+# The proof behind the test-mode false path from spi_cs_n, and the same proof with test_mode low, which must fail
+spi-reset-proof:
+	FLOW_HOME=$(FLOW_HOME) scripts/spi_reset_proof.sh $(RESULTS)/6_final.v
+
+spi-reset-proof-faults:
+	FLOW_HOME=$(FLOW_HOME) scripts/spi_reset_proof.sh $(RESULTS)/6_final.v 0; test $$? -eq 1 || { echo "Fault not caught: test_mode low"; exit 1; }
+
+.PHONY: spi-reset-proof spi-reset-proof-faults
+
 # Hold-buffer share, quadrant trees and scan balance of the routed design, or of the stage that CHECK_ODB names
 layout-check:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=layout_check NUM_CORES=4

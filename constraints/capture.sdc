@@ -26,6 +26,13 @@ set_input_delay -clock core_clk -min 20.0 $tester_inputs
 set_output_delay -clock core_clk -max 5.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
+# In test mode spi_shift_rst_n is rst_n alone, but its gates still join spi_cs_n to it, and only the gates' other
+# inputs block spi_cs_n there, which the timer does not see. The recovery from spi_cs_n through it is therefore not
+# timed. scripts/spi_reset_proof.sh proves the final netlist's spi_shift_rst_n equal to rst_n with test_mode high.
+# The exception names the net's driver pin, because OpenROAD stops with signal 11 on a -through net.
+set_false_path -setup -from [get_ports spi_cs_n] \
+  -through [get_pins -of_objects [get_nets u_core.spi_shift_rst_n] -filter "direction == output"]
+
 source $constraints/asynchronous.tcl
 # In test mode rst_n resets every flop directly. The tester changes it only while the clocks are stopped and starts
 # the next pattern a capture period later, so it is bounded to 20 ns.

@@ -106,6 +106,17 @@ run ``spi+busy_seen``.
      - every event holds its hit, word for word, with no truncation flag and
        no refused hit, and ``HIT_LOST_COUNT`` reads 0 after each
      - first hit after a reset, locked ``now``
+   * - ``stale_wrap``
+     - Runs after ``first_hit`` in the run ``expiry+first_hit+stale_wrap``,
+       with the free run off and ``WINDOW`` 8. Triggers A1 and A2 with 16 hits
+       each in columns 1 and 2 are served in turn, and trigger B waits behind
+       them while ``now`` passes its tag by 121 at *H* + *j* (*j* of 32, 35
+       and 38). B reaches the columns 128 or more crossings behind ``now``, so
+       its distance wraps and reads as ahead. Five hits of trigger C, 56
+       crossings ahead of ``now``, are in the regions when B arrives.
+     - A1 and A2 whole with flags 00, B empty with every column flagged, C
+       with exactly its five hits, counters
+     - a stale head keeps the window closed
    * - ``spi``
      - register access in the first core cycle after the chip reset and 100 ns
        after every ``spi_cs_n`` rise, transfers cut by ``spi_cs_n`` and by the
@@ -268,6 +279,14 @@ run ``spi+busy_seen``.
        ``STATUS`` 0x0019), and the later rise starts a run (``STATUS`` 0x001C)
        that passes.
      - BIST run held to its end
+   * - ``test_mode_exit``
+     - Runs after ``bist_abort`` in the run ``shift+bist_abort+test_mode_exit``.
+       ``test_mode`` rises with ``rst_n`` low, ``spi_cs_n`` falls and
+       ``core_clk`` runs at 40 MHz for 200 ns, then ``core_clk`` stops,
+       ``rst_n`` rises and ``test_mode`` falls with ``spi_cs_n`` still low. A
+       write of 0x33 to ``WINDOW`` is sent on that ``spi_cs_n``.
+     - ``WINDOW`` reads 0x0033, ``ID`` reads 0xB1EC, counters
+     - the SPI cut flag reset by ``rst_n`` in test mode
    * - ``shift_load``
      - the tester protocol from power-up with ``core_clk`` at 25 ns
        throughout (the bench's func period is not used), 2,600 shift cycles
@@ -778,7 +797,7 @@ consecutive core cycles``.
 Netlist checks
 --------------
 
-Three scripts of the project run on the final netlist beside the sign-off
+Four scripts of the project run on the final netlist beside the sign-off
 command, which runs this bench on the netlists with zero-delay cells.
 
 .. list-table::
@@ -807,6 +826,13 @@ command, which runs this bench on the netlists with zero-delay cells.
        ``BIST_FAIL`` over SPI; the same run with bit 13 of column 5's
        ``A_DOUT`` stuck at 1 must report ``BIST_FAIL`` 0x20
      - the stuck bit, on every run
+   * - ``scripts/spi_reset_proof.sh``
+     - proves with Yosys's SAT solver that ``spi_shift_rst_n`` equals
+       ``rst_n`` while ``test_mode`` is high, with every register, clock gate,
+       pad and SRAM output left free; the shift and capture constraints leave
+       the recovery from ``spi_cs_n`` through that net untimed on its strength
+     - the same proof with ``test_mode`` low (``make spi-reset-proof-faults``),
+       which gives a counterexample with the cut flag set
 
 Release 1.2 and scan
 --------------------

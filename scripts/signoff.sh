@@ -56,6 +56,7 @@ own_check layout make layout-check CHECK_SPEF=$results/6_final.spef
 own_check scan_shift python3 scripts/scan_sim.py --threads 4 $results/6_final.v $results/1_2_yosys.v
 own_check netlist_reset scripts/netlist_sim.sh reset $results/6_final.v
 own_check netlist_bist scripts/netlist_sim.sh bist $results/6_final.v
+own_check spi_reset_proof scripts/spi_reset_proof.sh $results/6_final.v
 
 failed=$(awk '$2 != "pass"' "$summary" | wc -l)
 echo "signoff: $failed of $(wc -l < "$summary") not passed"

@@ -12,37 +12,35 @@ memory BIST.
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the hand-off GDS of release 1.1 (run `base_layers_4`) on Metal2 to Metal5 (TopMetal1 and
+The picture shows the hand-off GDS of release 1.3 (run `rel13_rec`) on Metal2 to Metal5 (TopMetal1 and
 TopMetal2, which carry the power grid over the whole core, are left out): SRAM pairs in two stacks at the west and
 east core edges with their interface cells along the pair channels, the standard-cell strip between them, the
-72-pad ring and the seal ring. The decap and spare cells lie in the rows and draw nothing above Metal1. Release 1.2
-changes Metal1 to Metal5 and Via1 to Via4 between the CSR and the east link's busy synchronizer alone.
+72-pad ring and the seal ring. The decap and spare cells lie in the rows and draw nothing above Metal1.
 
 ## Status
 
-The RTL on this branch is the next release. It takes in release 1.2's `BUSY_SEEN` (`STATUS[5]`) and mends four
-faults: the first hit after a reset is no longer dropped by the age rule, hits far ahead of a stale or long-passed
-trigger tag are no longer dropped by the window rule, a BIST run holds the event path and the link in reset to its
-end when `test_bist_en` falls early, and a chip reset in the middle of an SPI transfer no longer writes a register
-(`doc/spec.rst`, sections "Crossing counter and expiry", "Memory BIST" and "SPI"). The shift and capture constraints
-time the tester inputs as settled 2.5 ns after their change. The bench, coverage, mutants, the floorplan check and
-`signoff run --early` pass on it in CI. Its layout and sign-off have not run yet: two development layouts of earlier
-forms of the mend (`runs/rev13_dev.rst`) showed the window rule's first form over the utilization target, and the
-present form places at 53.3 %. `make signoff` builds and judges this RTL in the base variant.
+Release 1.3 is the layout of the RTL on this branch, run `rel13_rec` (`runs/release_1_3.rst`): @@VERDICT@@ It
+takes in release 1.2's `BUSY_SEEN` (`STATUS[5]`) and mends four faults: the first hit after a reset is no longer
+dropped by the age rule, hits far ahead of a stale or long-passed trigger tag are no longer dropped by the window
+rule, a BIST run holds the event path and the link in reset to its end when `test_bist_en` falls early, and a chip
+reset in the middle of an SPI transfer no longer writes a register (`doc/spec.rst`, sections "Crossing counter and
+expiry", "Memory BIST" and "SPI"). The shift and capture constraints time the tester inputs as settled 2.5 ns after
+their change. `make signoff` builds and judges this RTL in the base variant. The release runs of the sign-off
+command (`--release`) have not run on it.
 
-The last signed-off layout is release 1.2, commit `c839e37` (`runs/release_1_2.rst`): release 1.1's layout with
-`BUSY_SEEN` added on 16 spare cells by a change in the metal and via layers alone, SIGNOFF PASS in func and shift and
-with `--release`. Its ECO scripts and patch (`eco/busy_seen.patch`, `flow/eco_rev12.tcl`,
-`flow/eco_rev12_release.txt`, `scripts/eco_fill.py`, `scripts/eco_spares.py`, `scripts/def_net_diff.py`,
-`scripts/eco_picture.py`, `scripts/gds_layer_diff.py` and `scripts/netlist_same.py`) stay in the tree, outside the
-build and CI, and run at that commit (`make eco`). Release 1.1 is commit `d66fd47` (`runs/release_1_1.rst`), release
-1.0's RTL with decap and spare cells, and release 1.0 is commit `6913039` (`runs/release_1_0.rst`). Each can be
-built and signed off from its own commit.
+Release 1.2 is commit `c839e37` (`runs/release_1_2.rst`): release 1.1's layout with `BUSY_SEEN` added on 16 spare
+cells by a change in the metal and via layers alone, SIGNOFF PASS in func and shift and with `--release`. Its ECO
+scripts and patch (`eco/busy_seen.patch`, `flow/eco_rev12.tcl`, `flow/eco_rev12_release.txt`,
+`scripts/eco_fill.py`, `scripts/eco_spares.py`, `scripts/def_net_diff.py`, `scripts/eco_picture.py`,
+`scripts/gds_layer_diff.py` and `scripts/netlist_same.py`) stay in the tree, outside the build and CI, and run at
+that commit (`make eco`). Release 1.1 is commit `d66fd47` (`runs/release_1_1.rst`), release 1.0's RTL with decap and
+spare cells, and release 1.0 is commit `6913039` (`runs/release_1_0.rst`). Each can be built and signed off from
+its own commit. Two development layouts of earlier forms of this release's mends are in `runs/rev13_dev.rst`.
 
 The RTL was frozen at commit `e890b61` (port registers for the BIST results). Each later change was named by a
 report or a test: the trailer's refused-hit count and its sum from registers and the stale bit held through a
-service (release 1.0), `BUSY_SEEN` (release 1.2), and the four mends on this branch, each with its bench test
-(`first_hit`, `window_wrap`, `bist_abort`, `spi_reset`, `doc/testplan.rst`).
+service (release 1.0), `BUSY_SEEN` (release 1.2), and the four mends of release 1.3, each with its bench tests
+(`first_hit`, `window_wrap`, `stale_wrap`, `bist_abort`, `spi_reset`, `test_mode_exit`, `doc/testplan.rst`).
 
 The layout figures below are release 1.2's, and the bench figures are those of the RTL on this branch.
 
@@ -127,6 +125,7 @@ own scripts cover what it does not measure, and each was seen to fail on a bad i
 | `scripts/check_layout.tcl` | hold-buffer share, insertion delay and skew of the four quadrant trees, SRAM clocks on their trees, scan group shares and chain balance |
 | `scripts/scan_sim.py` | chains traced from the netlist, flush and capture through all eight chains under the tester waveform |
 | `scripts/netlist_sim.sh` | four-state reset simulation and the BIST run on the final netlist in Icarus with the kit's models |
+| `scripts/spi_reset_proof.sh` | `spi_shift_rst_n` equal to `rst_n` in test mode, in the final netlist, which the false path from `spi_cs_n` in the shift and capture constraints rests on (`make spi-reset-proof`, `spi-reset-proof-faults`) |
 | `scripts/gds_density.py` | the density of every layer, globally and in 800 um windows, of the hand-off GDS |
 | `scripts/check_views.py` | pins and directions of the LEF and every Liberty view against the netlist's top ports and the 72 pads |
 | `scripts/gds_same.py` | geometry comparison of two GDS files with KLayout's LayoutDiff |
