@@ -160,21 +160,21 @@ Chain *k* shifts in from ``west_data[k]``, shifts out to ``east_data[k]`` and is
    * - 0, 1
      - 0
      - 0 ns
-     - 825, 825
+     - 828, 829
    * - 2, 3
      - 1
      - 12.5 ns
-     - 826, 827
+     - 829, 829
    * - 4, 5
      - 2
      - 25 ns
-     - 825, 825
+     - 828, 829
    * - 6, 7
      - 3
      - 37.5 ns
-     - 825, 825
+     - 829, 829
 
-A load or unload therefore takes 827 shift cycles, and the shorter chains take leading filler bits.
+A load or unload therefore takes 829 shift cycles, and the shorter chains take leading filler bits.
 The test pins are set as follows.
 
 .. list-table::

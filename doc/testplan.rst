@@ -296,7 +296,7 @@ run ``spi+busy_seen``.
      - ``east_data`` either stays at the tied chain ends for the whole shift
        (RTL and synthesis netlist) or each ``east_data[k]`` repeats
        ``west_data[k]`` at one lag of 800 to 840 cycles (the final netlist of
-       the ``closure`` run gives 825 to 827, as the layout check counts), printed per chain; in capture, east words are
+       release 1.3, run ``rel13_rec``, gives 828 and 829, as the layout check counts), printed per chain; in capture, east words are
        framed while ``east_data`` stays at the tied chain ends; ``east_clk``
        (the group 3 clock in test mode) low 20 ns and high 45 ns into every
        shift cycle; activity for shift power between ``FIGURE shift_from_ns``
@@ -638,10 +638,12 @@ failed as listed. The unchanged design passes all of them.
 The tests ``first_hit``, ``window_wrap``, ``bist_abort`` and ``spi_reset``
 check the locked ``now``, the column's window state, the BIST run held to its
 end and the SPI cut flag. Each was run once on the RTL from before those rules
-and failed as listed. The present RTL passes all four. With them the twelve
-runs took 22.8 s together on the RTL, against the 40 s that the bench is
-given. ``first_hit`` takes about 7 s of that and ``queue_full+window_wrap``
-about 6.6 s, most of it in the SPI writes of their event-path resets.
+and failed as listed. The present RTL passes all four. With them and with
+``stale_wrap`` and ``test_mode_exit`` the twelve runs took 25.2 s together on
+the RTL in the record run of release 1.3, against the 40 s that the bench is
+given. ``queue_full+window_wrap`` takes 6.9 s of that, ``resets+spi_reset``
+6.4 s and ``expiry+first_hit+stale_wrap`` 4.7 s, most of it in the SPI writes
+of their event-path resets.
 
 .. list-table::
    :header-rows: 1
@@ -686,10 +688,10 @@ Mutants
 -------
 
 The sign-off mutant check (30 mutants over all modules and 20 more in control
-logic) passes on this bench. In the last draw, with the RTL of commit
-``5da22ac`` and the bench before its first-head case, 28 of the 30 and 18 of
-the 20 were caught (29 and 19 with release 1.2's bench and RTL, 18 of the 20 at
-1.0), and the four survivors are those in the second table below. Five survivors of the draws before are now caught:
+logic) passes on this bench. In the last draw, the record run of release 1.3
+(``rel13_rec``), 29 of the 30 and 19 of the 20 were caught, as with release
+1.2's bench and RTL (18 of the 20 at 1.0), and the two survivors are those in
+the second table below. Seven survivors of the draws before are now caught:
 
 .. list-table::
    :header-rows: 1
@@ -715,6 +717,23 @@ the 20 were caught (29 and 19 with release 1.2's bench and RTL, 18 of the 20 at
        fail until the next edge, where the bench requires it low within
        0.5 ns
 
+   * - the stale head's term stuck at 0 in the closing of a column's window
+       (``column``)
+     - ``stale_wrap``, in which a head marked stale while it waits behind two
+       16-hit services reaches the columns more than 127 crossings behind
+       ``now``, so that its distance reads as ahead and only the stale bit
+       keeps the window closed. With ``WINDOW`` 8 the window opens at that
+       head's tag and drops the five waiting hits of the next trigger
+       (``stale wrap, C after B (j 32): event 3 holds 0 hits, expected these
+       5``, and the same for *j* of 35 and 38)
+   * - ``rst_n`` stuck at 1 in the test-mode reset of the SPI cut flag
+       (``clock_reset``)
+     - ``test_mode_exit``, which clocks the chip in test mode with ``rst_n``
+       and ``spi_cs_n`` low and leaves test mode with ``spi_cs_n`` still low.
+       The flag is then set in test mode and holds the SPI shift logic in
+       reset, so the write on that ``spi_cs_n`` is lost (``WINDOW written on
+       the spi_cs_n held low out of test mode reads 0008, expected 0033``)
+
 The survivors and the reason no run catches them:
 
 .. list-table::
@@ -722,18 +741,6 @@ The survivors and the reason no run catches them:
 
    * - Mutant
      - Why it survives
-   * - the stale head's term stuck at 0 in the closing of a column's window
-       (``column``, survivor 24)
-     - The queue marks a head stale when ``now`` passes its tag by 121, and the
-       column closes the window on the same distance a few cycles later, so
-       the term only acts in those cycles. No run puts an entry in the window
-       in them. This needs a better test, which has not been written.
-   * - ``rst_n`` stuck at 1 in the test-mode reset of the SPI cut flag
-       (``clock_reset``, survivor 105)
-     - The RTL bench runs test mode only in ``shift`` and ``shift_load``, and
-       neither sets the cut flag before a scan load, so the flag is never seen
-       to need its reset. This needs a better test, which has not been
-       written.
    * - group 1 shift clock stuck high at its group mux (``clock_mux``)
      - The RTL has no chains, and nothing clocked by group 1 in shift reaches
        a port (``east_clk`` forwards group 3). The shift-pulse assertions in
@@ -749,7 +756,7 @@ The survivors and the reason no run catches them:
        stays a survivor. ``expiry`` passes with it (run once on a copy) and
        fails when the free run starts after 32 quiet cycles.
 
-No mutant of that draw fell in the ``BUSY_SEEN`` logic of ``csr``. The
+No mutant of release 1.2's draw or of this one fell in the ``BUSY_SEEN`` logic of ``csr``. The
 check's own kinds of change were applied there one at a time, each in a
 scratch copy of the RTL, and ``busy_seen`` failed on every one.
 
@@ -923,3 +930,11 @@ outside the bench, and no test covers them.
   run moved from 7.2 to 9.1 core cycles to 8.3 to 10.0.
 * A west word that finds ``west_fifo`` full is dropped and no counter records
   it. This needs a ``core_clk`` below 25 MHz.
+
+Two of the newer tests rest on conditions of their own. ``test_mode_exit``
+leaves test mode with ``rst_n`` high, ``spi_cs_n`` low and no chip reset after
+it, an order that the specification does not describe. In every other order
+the test-mode reset of the SPI cut flag cannot be seen at the ports.
+``stale_wrap`` needs A2 whole and B past the wrap when the columns take it. Its
+three values of *j* catch the mutant, but the width of the band of *j* in which
+that holds was not measured.

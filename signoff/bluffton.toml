@@ -1,6 +1,9 @@
 include = ["signoff/bluffton.limits.toml", "signoff/activity_$activity.toml", "signoff/decks_$decks.toml"]
 name = "bluffton-$activity"
 design = "design.json"
+# The coverage build of the bench compiles one large C++ file, which took over the 60-minute time-out with both
+# variants compiling side by side, so every time-out is doubled.
+patience = 2
 
 # Power variants: -D activity=shift or -D activity=bist
 # Deck variants: -D decks=extra runs the kit's extra DRC rules as well
