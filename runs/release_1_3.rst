@@ -150,7 +150,8 @@ Four things in these results do not come from the design:
   func variant's gate-level simulations of both netlists passed (24 of 24 items), and the two variants run the same
   bench on the same netlists.
 * Coverage timed out in its compile, beside the other compiles of both variants. It ran again alone
-  (``signoff run --only coverage``, ``build/signoff/rel13-coverage``): it had not ended when this record was written. ``make ci`` runs coverage on the same RTL and bench.
+  (``signoff run --only coverage``, ``build/signoff/rel13-coverage``): its compile timed out at 60 minutes again. The sign-off configuration now doubles every time-out
+  (``patience = 2``), and ``make ci`` runs coverage on the same RTL and bench with it.
 * The slack failure is the recovery from ``spi_cs_n`` above, from the constraints before the exception.
 * The constraint files changed while the run was going, so its ``exceptions`` check read the first form of the
   exception, and the shift variant's STA of capture at the fast corner stopped on it with signal 11. The timing
