@@ -640,7 +640,7 @@ check the locked ``now``, the column's window state, the BIST run held to its
 end and the SPI cut flag. Each was run once on the RTL from before those rules
 and failed as listed. The present RTL passes all four. With them and with
 ``stale_wrap`` and ``test_mode_exit`` the twelve runs took 25.2 s together on
-the RTL in the record run of release 1.3, against the 40 s that the bench is
+the RTL in the first record run of release 1.3, against the 40 s that the bench is
 given. ``queue_full+window_wrap`` takes 6.9 s of that, ``resets+spi_reset``
 6.4 s and ``expiry+first_hit+stale_wrap`` 4.7 s, most of it in the SPI writes
 of their event-path resets.
@@ -688,7 +688,7 @@ Mutants
 -------
 
 The sign-off mutant check (30 mutants over all modules and 20 more in control
-logic) passes on this bench. In the last draw, the record run of release 1.3
+logic) passes on this bench. In the last draws, both record runs of release 1.3
 (``rel13_rec``), 29 of the 30 and 19 of the 20 were caught, as with release
 1.2's bench and RTL (18 of the 20 at 1.0), and the two survivors are those in
 the second table below. Seven survivors of the draws before are now caught:

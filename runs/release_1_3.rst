@@ -2,13 +2,13 @@ release_1_3
 ===========
 
 Release 1.3 is the layout of run ``rel13_rec``. ``make final gds`` built it from an empty build folder at commit
-``4d11a14``, at twelve threads, and ``scripts/signoff.sh`` with ``SIGNOFF_ARGS=--record`` (the sign-off half of
-``make signoff``) judged it at commit ``e8727c0``. That commit adds two bench tests and their place in the bench's
-runs (``design.json``) and changes nothing that the flow reads, so the sign-off's bench, coverage and mutants ran
-with them. Commit ``c28e3bf`` then added a test-mode false path to the shift and capture constraints and the script
-that proves it (section "Recovery from spi_cs_n in shift"), and the timing runs, the coverage run, the bist variant
-and the own checks ran at that commit on the same database. Later commits touch only ``doc/``, ``runs/``, the
-README, the pending list and the sign-off configuration's time-out factor.
+``4d11a14``, at twelve threads. Commit ``e8727c0`` then added two bench tests and their place in the bench's runs
+(``design.json``), and commit ``c28e3bf`` a test-mode false path to the shift and capture constraints with the
+script that proves it (section "Recovery from spi_cs_n in shift"); neither changes what the flow builds from. One
+run of ``scripts/signoff.sh`` with ``SIGNOFF_ARGS=--record`` (the sign-off half of ``make signoff``) judged the
+layout at commit ``3d29436`` with these final constraints: SIGNOFF PASS in func and in shift, and every own check
+passed (section "Sign-off"). A first record run, at ``e8727c0``, failed on the constraints before the false path and
+on compile time-outs (section "First record run").
 
 .. image:: release_1_3.png
 
@@ -115,8 +115,54 @@ but the exception removes a setup check alone, and the layout was not built agai
 Sign-off
 --------
 
-``scripts/signoff.sh`` started the func variant at eight jobs and the shift variant (``-D activity=shift``) at six
-beside it. The bench, its mutant benches, coverage and both gate-level simulations each compile one large C++ file,
+``SIGNOFF_ARGS=--record bash scripts/signoff.sh`` ran at commit ``3d29436`` on the database above, with the
+sign-off configuration's time-outs doubled (``patience = 2``). The func variant ran at eight jobs and the shift
+variant (``-D activity=shift``) at six beside it, then the bist variant's power and IR, then the own checks. Both
+variants passed every check:
+
+.. code-block:: text
+
+   bluffton-func    pass  SIGNOFF PASS bluffton-func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   bluffton-shift   pass  SIGNOFF PASS bluffton-shift: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   bluffton-bist    pass  SIGNOFF PARTIAL bluffton-bist (not signed off): 2 passed; not applicable: record; not run: ...
+   floorplan        pass  (utilization at the first floorplan 53.3 %)
+   layout           pass  (hold buffers 0.46 %, 237 cells; tree means 3.022 to 3.076 ns; chains of 828 and 829 flops)
+   scan_shift       pass  (SCAN SIM PASS, every planted fault seen)
+   netlist_reset    pass
+   netlist_bist     pass  (the stuck bit in the SRAM of column 5 detected)
+   spi_reset_proof  pass  (spi_shift_rst_n equals rst_n with test_mode 1: proved)
+   signoff: 0 of 9 not passed
+
+The bist variant runs power and IR alone (``--only power,ir``), which ends PARTIAL: 61.0 mW, drop 0.709 % of VDD.
+The func variant took 206 minutes, the shift variant 229 and the bist variant 79. The compiles of the bench, its mutant benches,
+coverage, the activity runs and both gate-level simulations each compile one large C++ file, up to four at a time,
+for 40 to 70 minutes each (the bist variant's activity compile alone took about 70); the rest of the machine stood
+idle for most of the run.
+
+The figures that ``--record`` wrote to ``runs/signoff.csv`` (the same in both variants but power; the bist variant writes power alone):
+
+.. code-block:: text
+
+   setup_slack_ns=0.60617 hold_slack_ns=0.07041 period_ns=8.474 timed_endpoints=83568
+   exceptions=26 excepted_endpoints=28794 max_delays_ns=81 multicycles=3
+   synth_cells=43061 cell_area_um2=8.429e+05 wire_length_um=2.7717e+06 core_area_um2=2.2955e+06 die_area_um2=5.0625e+06
+   bench_words_per_kcycle=211.85 bench_hits_lost=0 bench_trigger_latency_cycles=10
+   power_mw=53.98 (func), 34.278 (shift), 60.982 (bist)
+
+Setup and hold equal those of the timing runs with the final constraints (``rel13-timing-func`` and
+``rel13-timing-shift``), and ``doc/port_slack.rst`` is now written from this run's func variant, with the same
+figures. The mutant draw caught 29 of 30 and 19 of 20 in both variants; the two survivors are the older ones of the
+test plan (mutant 19, the group 1 shift clock stuck at 1 at its mux, and mutant 108, bit 5 of the word decoder's
+quiet counter inverted). The ``exceptions`` check notes that the multicycle paths at ``constraints/func.sdc`` lines
+58 and 59 (the BIST result pins) rest on the bench's assertion that the comment above them names.
+
+First record run
+----------------
+
+The first run of ``scripts/signoff.sh`` with ``SIGNOFF_ARGS=--record`` judged the same database at commit
+``e8727c0``, with the time-outs at their default.
+
+The bench, its mutant benches, coverage and both gate-level simulations each compile one large C++ file,
 and with both variants at once these compiles ran in parallel for close to an hour each. The func variant read:
 
 .. code-block:: text
@@ -159,17 +205,13 @@ Four things in these results do not come from the design:
   check in both variants (``parasitics``, ``corners``, ``electrical``, ``slack``, ``clocks``, ``sdc``,
   ``constrained``, ``exceptions``), with setup +0.606 ns and hold +0.070 ns worst over every mode and corner.
 
-The figures that ``--record`` wrote were not kept, because their setup slack (-0.138 ns) comes from the constraints
-before the exception, so ``runs/signoff.csv`` still holds release 1.2's record. The project's pending list names
-the missing single run.
+The figures that this run's ``--record`` wrote were not kept, because their setup slack (-0.138 ns) came from the
+constraints before the exception; the run of section "Sign-off" wrote the record that stands.
 
-The mutant draw caught 29 of 30 and 19 of 20 in both variants. The two new survivors of the development RTL are
-caught now, by ``stale_wrap`` and ``test_mode_exit``, and the two that remain are the older ones of the test plan
-(the group 1 shift clock stuck at 1 at its mux, and bit 5 of the word decoder's quiet counter inverted).
+The mutant draw caught 29 of 30 and 19 of 20 in both variants, as in the run of section "Sign-off".
 
-To keep the remaining work off the end of the run, the bist variant (``--only power,ir``) and the own checks ran by
-hand on the same database while the two variants ran, and the script's own shell was stopped before it reached
-them:
+The bist variant (``--only power,ir``) and the own checks of that run were started by hand on the same database
+while the two variants ran, and the script's own shell was stopped before it reached them:
 
 .. code-block:: text
 

@@ -27,4 +27,4 @@ eco_rev12_rec,rtl of release 1.1 with eco/busy_seen.patch,constraints/*.sdc,sign
 release_1_2,eco_rev12_rec,constraints/*.sdc,release,func PASS with --release; shift PASS with --release (second run; the first stopped with its session after 10 checks passed); make views FLOW_VARIANT=rev12 and its check pass,41727,33557,,826804,52.5,,0.538,0.070,83,release_1_2.rst
 rev13_dev,rtl at 41ac0ae (nine-bit window distance),constraints/*.sdc,final,fail: first-floorplan utilization 54.5 %; setup +0.370 ns after the timing ECO (flow extraction); no sign-off,45656,,,,54.5,,0.370,0.070,110,rev13_dev.rst
 area,rtl at 5da22ac,constraints/*.sdc,global route,pass: floorplan check (utilization 53.3 %); overflow 0; setup +0.397 ns and hold +0.133 ns at global route (four threads),43093,,,,53.3,,0.397,0.133,35,rev13_dev.rst
-rel13_rec,rtl at 4d11a14,constraints/*.sdc (timing with the false path from spi_cs_n of c28e3bf),sign-off,"not signed off in one run: func FAIL (slack before the false path; exceptions read mid-run; coverage compile time-out), shift FAIL (timing stopped on the first form of the false path; coverage and final gatesim compile time-outs); timing PASS in func and shift with the final constraints; coverage compile time-out again when run alone; bist power and IR pass; six own checks pass",46220,34494,,842905,53.3,,0.606,0.070,76,release_1_3.rst
+rel13_rec,rtl at 4d11a14,constraints/*.sdc of c28e3bf (false path from spi_cs_n through the driver of spi_shift_rst_n in shift and capture),sign-off,SIGNOFF PASS in func and shift (29 checks each) in one run at 3d29436; bist power and IR pass; own checks pass,46220,34494,,842905,53.3,,0.606,0.070,76,release_1_3.rst
